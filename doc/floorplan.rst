@@ -34,8 +34,23 @@ of run *place 2* (commit ``e78d8ff``):
      - 118.908 x 190.080 um, 190.080 / 118.908 = 1.5985
 
 The width solves (W + 2m)(1.6) = H + 2m with W H equal to the core area and m the margin,
-rounded to whole sites and rows. RTL freeze has not been declared, so these figures will move
-with the netlist.
+rounded to whole sites and rows. For the numbers above, W = 114.6 um before rounding, and the
+nearest core on the 0.054 um site and 0.270 um row grid gives a die 1.5985 times as tall as
+wide. The netlist has not changed since the RTL was frozen, so this is the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at RTL freeze
+     - Value
+   * - die width
+     - 118.908 um
+   * - die height
+     - 190.080 um
+   * - die area
+     - 22,601.9 um²
+   * - height over width
+     - 1.5985
 
 Lanes and macros
 ----------------
@@ -50,6 +65,21 @@ logic. Even lanes place their macros at the east side of the column (R0, pins fa
 and odd lanes at the west side (MY, pins facing east), so the macros of lanes 0 and 1, and of
 lanes 2 and 3, stand back to back and leave each lane's strip in one piece. A keep-out of 2.16 um around each macro leaves room for the pin access and for the
 hold buffers that the macro pins need.
+
+The macro pins are 24 nm squares on M4 at the macro's edge, one every 144 nm, and M1 to M3 are
+blocked over the whole macro. A net can therefore leave a pin only by an M4 wire, so two rules
+fix each macro's exact position:
+
+- The macro origin is a multiple of 48 nm in y, so every pin centre lies on an M4 track. The
+  macro moves away from the band a row at a time until it does, at most eight rows (2.16 um).
+- An M5 strap pair lies inside the keep-out in front of the pins, at least 0.3 um from its outer
+  edge. The macro moves a site at a time, nearest position first, inside its column until one
+  does. There are no rows under the keep-out, so that pair has no vias down to the rails, and
+  the next pair, with its via stacks at every rail, stands about 3 um into the lane's strip.
+
+With a strap pair just outside the keep-out, its via stacks formed a wall at the mouth of the
+pins and the router found no path for the lane 3 macro nets (run record *Clock tree and routing,
+first*). The floorplan checks both rules against the power grid that it builds.
 
 Pass-through band
 -----------------

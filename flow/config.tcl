@@ -83,6 +83,7 @@ set macro_corr fakeregfile_64x64
 set macro_alpha fakeregfile_128x64
 set macro_halo {2.16 2.16}
 set macro_column_inset 1.0
+set strap_halo_clearance 0.3
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 

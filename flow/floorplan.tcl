@@ -23,24 +23,39 @@ proc snap_down {value origin pitch} {
   return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
-# Distance (um) from a macro's signal-pin column to the nearest M3 track, for a macro at x in
-# orientation orient. The pins are 24 nm wide on M4, so a V3 via lands only where an M3 track
-# passes within a few nanometres of the pin's centre.
-proc pin_track_offset {master x orient} {
+# Distance (um) from the centre of a macro's first signal pin to the nearest M4 track, for a
+# macro whose origin is at y.
+proc pin_track_offset {master y} {
   global block
-  set layer [[ord::get_db_tech] findLayer M3]
-  set grid [$block findTrackGrid $layer]
-  set tracks [$grid getGridX]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set tracks [$grid getGridY]
   set origin [um [lindex $tracks 0]]
   set pitch [um [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
   set pin [lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0]
   set box [lindex [$pin getGeometry] 0]
-  set centre [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
-  if {$orient eq "MY"} {
-    set centre [expr {[um [$master getWidth]] - $centre}]
-  }
-  set phase [expr {fmod($x + $centre - $origin, $pitch)}]
+  set centre [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set phase [expr {fmod($y + $centre - $origin + 1000.0 * $pitch, $pitch)}]
   return [expr {min($phase, $pitch - $phase)}]
+}
+
+# True if an M5 strap pair lies inside the halo in front of the pin edge of a macro at x, with
+# the given clearance from the halo's outer edge. The straps follow m5_strap from the core edge.
+proc straps_in_pin_halo {master x orient clearance} {
+  global m5_strap core_x0 macro_halo
+  lassign $m5_strap width spacing pitch offset
+  set halo [lindex $macro_halo 0]
+  if {$orient eq "MY"} {
+    set low [expr {$x + [um [$master getWidth]]}]
+    set high [expr {$low + $halo - $clearance}]
+  } else {
+    set high $x
+    set low [expr {$high - $halo + $clearance}]
+  }
+  set first [expr {$core_x0 + $offset - $width / 2.0}]
+  set pair [expr {2.0 * $width + $spacing}]
+  set k [expr {int(ceil(($low - $first) / $pitch - 1e-9))}]
+  set start [expr {$first + $k * $pitch}]
+  return [expr {$start + $pair <= $high + 1e-9}]
 }
 
 # Cell and macro area from the scan netlist
@@ -108,6 +123,7 @@ proc core_size {area} {
 proc build_floorplan {core_width core_height} {
   global block core_margin site platform_dir lane_count band_height row_height site_width
   global lane_macros macro_corr macro_alpha macro_halo macro_column_inset tap_distance tap_cell
+  global strap_halo_clearance
   global core_x0 core_y0 core_x1 core_y1 column_width band_y0 band_y1 dbu
 
   foreach inst [$block getInsts] {
@@ -154,16 +170,40 @@ proc build_floorplan {core_width core_height} {
       set x [snap_down $x $core_x0 $site_width]
       set y [snap $y $core_y0 $row_height]
 
-      # Off-track pins are unreachable for the router (DRT-0255), so step the macro away from
-      # its lane's strip a site at a time until its pin column sits on an M3 track.
-      set step [expr {$lane % 2 == 0 ? $site_width : -$site_width}]
-      set steps 0
-      while {[pin_track_offset [$inst getMaster] $x $orient] > 0.006} {
-        set x [expr {$x + $step}]
-        incr steps
-        if {$steps > 4} {
-          error "no site puts the pins of [$inst getName] on an M3 track"
+      # Pin access. The macro pins are 24 nm squares on M4 at the macro's edge, and M1 to M3
+      # are blocked over the whole macro, so a net can leave a pin only by M4. The macro is
+      # stepped a row at a time away from the band until its pin centres sit on M4 tracks, and
+      # a site at a time, nearest first, until an M5 strap pair lies inside the halo in front of
+      # its pins. The via stacks from that pair to the rails are then absent, and the next pair's
+      # stand about three microns into the lane's strip, clear of the pin escapes (DRT-0255 at
+      # the lane 3 macros with a strap pair on the halo's edge).
+      set row_step [expr {$master eq $macro_corr ? $row_height : -$row_height}]
+      set rows 0
+      while {[pin_track_offset [$inst getMaster] $y] > 0.001} {
+        set y [expr {$y + $row_step}]
+        incr rows
+        if {$rows > 8} {
+          error "no row puts the pins of [$inst getName] on M4 tracks"
         }
+      }
+      set column_x0 [expr {$core_x0 + $lane * $column_width}]
+      set column_x1 [expr {$column_x0 + $column_width}]
+      set found 0
+      for {set steps 0} {$steps <= 80 && !$found} {incr steps} {
+        foreach sign {1 -1} {
+          set trial [expr {$x + $sign * $steps * $site_width}]
+          if {$trial < $column_x0 || $trial + $width > $column_x1} {
+            continue
+          }
+          if {[straps_in_pin_halo [$inst getMaster] $trial $orient $strap_halo_clearance]} {
+            set x $trial
+            set found 1
+            break
+          }
+        }
+      }
+      if {!$found} {
+        error "no site in lane $lane puts an M5 strap pair in front of the pins of [$inst getName]"
       }
       $inst setPlacementStatus NONE
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -311,6 +351,38 @@ foreach net {VDD VSS} {
         dict lappend strap_zones $layer [list [expr {[um [$strap yMin]] - $clearance}] [expr {[um [$strap yMax]] + $clearance}]]
       }
     }
+  }
+}
+
+# The real grid must agree with straps_in_pin_halo: an M5 strap pair in front of every macro's pins
+set m5_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach strap [$swire getWires] {
+      if {![$strap isVia] && [[$strap getTechLayer] getName] eq "M5"} {
+        lappend m5_straps [list [um [$strap xMin]] [um [$strap xMax]]]
+      }
+    }
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [lindex $macro_halo 0]
+  if {[$inst getOrient] eq "MY"} {
+    set low [um [$box xMax]]
+    set high [expr {$low + $halo}]
+  } else {
+    set high [um [$box xMin]]
+    set low [expr {$high - $halo}]
+  }
+  set inside 0
+  foreach strap $m5_straps {
+    if {[lindex $strap 0] >= $low && [lindex $strap 1] <= $high} {
+      incr inside
+    }
+  }
+  if {$inside < 2} {
+    error "[$inst getName]: $inside M5 straps inside the halo in front of its pins, expected a pair"
   }
 }
 pdngen -ripup

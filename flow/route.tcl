@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/util.tcl
 source flow/backend.tcl
-set_thread_count 6
+set_thread_count $threads
 suppress_message STA 1212
 
 set start [clock seconds]
@@ -97,8 +97,7 @@ if {$stage eq "global"} {
   }
 } else {
   # Detailed route
-  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
-    -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   elapsed "detailed route"
 
   # The ASAP7 technology LEF has no antenna rules, so the check normally finds nothing.
