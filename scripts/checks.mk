@@ -11,6 +11,11 @@ CHECKS_SPEF_FF ?=
 # bar that signoff applies to ASAP7 clock pins at typical, held here at SS and FF as well.
 CLOCK_SLEW_LIMIT_PS ?= 60
 
+# Skew and insertion delay limits (ps) at every mode and corner; the specification derives them
+# in its section Clock tree.
+CLOCK_SKEW_LIMIT_PS ?= 100
+CLOCK_LATENCY_LIMIT_PS ?= 500
+
 .PHONY: scan_shift slvt_share clock_report
 
 scan_shift:
@@ -31,9 +36,60 @@ clock_report:
 	    case $$corner in SS) spef='$(CHECKS_SPEF_SS)' ;; FF) spef='$(CHECKS_SPEF_FF)' ;; esac; \
 	    log=$(CHECKS_DIR)/clock_report/$${mode}_$$corner.log; \
 	    CHECK_DB=$(CHECKS_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
-	      CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) $(CHECKS_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	      CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	      CLOCK_LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) $(CHECKS_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -v '^\[\(INFO\|WARNING\)' $$log; \
 	    echo; \
 	  done; \
 	done; \
 	exit $$status
+
+# Each check must fail on a copy of its input with one known fault, and for that fault's reason
+FAULTS_DIR ?= build/checks/faults
+FAULT_NETLIST ?= $(BUILD_DIR)/1_synth.v
+FAULT_PLACE_DB ?= $(BUILD_DIR)/5_place.odb
+FAULT_CTS_DB ?= $(BUILD_DIR)/6_cts.odb
+FAULT_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
+FAULT_CASES := tests/cases/checks
+
+.PHONY: check_faults check_floorplan_fault scan_shift_fault slvt_share_fault clock_report_fault check_backward_fault
+
+check_faults: check_floorplan_fault scan_shift_fault slvt_share_fault clock_report_fault check_backward_fault
+
+check_floorplan_fault: $(FAULT_PLACE_DB)
+	@mkdir -p $(FAULTS_DIR)
+	GOOD_DB=$< BAD_DB=$(FAULTS_DIR)/rotated_macro.odb $(CHECKS_OPENROAD) $(FAULT_CASES)/rotated_macro.tcl
+	! CHECK_DB=$(FAULTS_DIR)/rotated_macro.odb $(CHECKS_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FAULTS_DIR)/check_floorplan.log
+	grep '^FAIL macro_orientation .*:R180' $(FAULTS_DIR)/check_floorplan.log
+
+scan_shift_fault: $(FAULT_PLACE_DB) $(FAULT_CHAINS)
+	@mkdir -p $(FAULTS_DIR)
+	GOOD_DB=$< BAD_DB=$(FAULTS_DIR)/broken_scan_chain.odb CHAIN_REPORT=$(FAULT_CHAINS) \
+	  $(CHECKS_OPENROAD) $(FAULT_CASES)/broken_scan_chain.tcl
+	! SCAN_SHIFT_DIR=$(FAULTS_DIR)/scan_shift scripts/scan_shift.sh $(FAULTS_DIR)/broken_scan_chain.odb $(FAULT_CHAINS) 2>&1 \
+	  | tee $(FAULTS_DIR)/scan_shift.log
+	grep '^chain 2: .*: FAIL$$' $(FAULTS_DIR)/scan_shift.log
+
+slvt_share_fault: $(FAULT_PLACE_DB)
+	@mkdir -p $(FAULTS_DIR)
+	GOOD_DB=$< BAD_DB=$(FAULTS_DIR)/slvt_cells.odb $(CHECKS_OPENROAD) $(FAULT_CASES)/slvt_cells.tcl
+	! CHECK_DB=$(FAULTS_DIR)/slvt_cells.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(CHECKS_OPENROAD) scripts/slvt_share.tcl 2>&1 \
+	  | tee $(FAULTS_DIR)/slvt_share.log
+	grep '^SLVT SHARE FAIL: SLVT is .* above the limit' $(FAULTS_DIR)/slvt_share.log
+
+# One mode and corner is enough here
+clock_report_fault: $(FAULT_CTS_DB)
+	@mkdir -p $(FAULTS_DIR)
+	GOOD_DB=$< BAD_DB=$(FAULTS_DIR)/weak_clock_buffer.odb $(CHECKS_OPENROAD) $(FAULT_CASES)/weak_clock_buffer.tcl
+	! CHECK_DB=$(FAULTS_DIR)/weak_clock_buffer.odb CHECK_MODE=func CHECK_CORNER=SS CHECK_SPEF= \
+	  CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  CLOCK_LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) $(CHECKS_OPENROAD) scripts/clock_report.tcl 2>&1 \
+	  | grep -v '^\[\(INFO\|WARNING\)' | tee $(FAULTS_DIR)/clock_report.log
+	grep '^CLOCK REPORT FAIL (func SS): ring_clk: .* above the slew limit' $(FAULTS_DIR)/clock_report.log
+
+check_backward_fault: $(FAULT_NETLIST)
+	@mkdir -p $(FAULTS_DIR)
+	sed -f $(FAULT_CASES)/dropped_beta_register.sed $< > $(FAULTS_DIR)/dropped_beta_register.v
+	! python3 scripts/check_backward_kept.py $(FAULTS_DIR)/dropped_beta_register.v | tee $(FAULTS_DIR)/check_backward.log
+	grep '^FAIL u_engine2.u_final: 47 of 48 beta register bits' $(FAULTS_DIR)/check_backward.log

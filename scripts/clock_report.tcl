@@ -154,8 +154,17 @@ proc stats {values} {
 
 set fallback_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : ""}]
 
-# The tree stage clusters 16 sinks on a leaf, and a macro pin or two may join one later, so a
-# clock net with more than 40 loads has not been built.
+# Skew and insertion delay over the register and macro clock pins of each clock
+foreach variable {CLOCK_SKEW_LIMIT_PS CLOCK_LATENCY_LIMIT_PS} {
+  if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+    fail "$variable is not set to a number"
+  }
+}
+set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
+set latency_limit $::env(CLOCK_LATENCY_LIMIT_PS)
+
+# The tree stage clusters 10 sinks on a leaf, so a clock net with more than 40 loads has not
+# been built.
 set fanout_limit [expr {[info exists ::env(CLOCK_TREE_MAX_FANOUT)] ? $::env(CLOCK_TREE_MAX_FANOUT) : 40}]
 
 puts "clock report: mode $mode, corner $corner, $database, parasitics $parasitics"
@@ -298,6 +307,18 @@ foreach clock [all_clocks] {
   }
   if {$widest_fanout > $fanout_limit} {
     lappend failures "$name: net $widest_net drives $widest_fanout pins, more than $fanout_limit, so the tree is not built there"
+  }
+  set all_latency [concat $register_latency $macro_latency]
+  if {[llength $all_latency]} {
+    lassign [stats $all_latency] low mean high skew
+    puts [format "%-9s skew %s ps (limit %s), latest arrival %s ps (limit %s), registers and macros" "" \
+      $skew $skew_limit $high $latency_limit]
+    if {$skew > $skew_limit} {
+      lappend failures "$name: skew $skew ps above the limit of $skew_limit ps"
+    }
+    if {$high > $latency_limit} {
+      lappend failures "$name: insertion delay $high ps above the limit of $latency_limit ps"
+    }
   }
   if {$limit eq ""} {
     lappend failures "$name: no clock slew limit, neither set_max_transition -clock_path nor CLOCK_SLEW_LIMIT_PS"
