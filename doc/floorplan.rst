@@ -106,6 +106,42 @@ The standard-cell rows take M1 and M2 rails. M5, M6 and M7 carry straps, and M8 
 mesh whose M9 straps are the block's VDD and VSS pins. The macros' M4 supply pins are reached
 from the M5 straps over them. Signals route on M1 to M7.
 
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge and feeds the pass-through stage gates, the
+four engine gates and the free-running registers. ``ring_clk`` has a small tree of its own by
+the north edge. Both trees are built from LVT buffers (``BUFx4`` to ``BUFx12``), with leaves of
+at most 10 sinks within 20 um, and their wires are estimated with the M5 resistance, since
+clock nets route on M4 and above.
+
+The SRAM clock pins are taken off the engine gates before the tree is built, because the tree
+builder would balance them as a tree of their own. Afterwards each clock pin gets a buffer of
+its own beside the pin, fed from the net above the leaf that clocks most of the flops it talks
+to (the read-data capture flops for ``rclk``, the address and write-data launch flops for
+``wclk``). The pin then sees the same arrival as those flops. Hung on the leaf itself, a pin
+could be 40 um from the leaf buffer, and its slew reached 90 ps at SS.
+
+The project holds the built tree to three limits of its own at SS and FF, in both modes, over
+every register and SRAM clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Reason
+   * - clock pin slew
+     - 60 ps
+     - the sign-off tool's bar for ASAP7 clock pins at the typical corner, held at SS and FF too
+   * - skew
+     - 100 ps
+     - the state-metric loop leaves about 280 ps for wire and skew at SS, and skew also sets the
+       number of hold buffers
+   * - latest arrival
+     - 500 ps
+     - the 5% derate on the unshared part of a 500 ps tree costs up to 25 ps of setup
+
 Port timing
 -----------
 

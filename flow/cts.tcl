@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/util.tcl
 source flow/backend.tcl
-set_thread_count 6
+set_thread_count $threads
 suppress_message STA 1212
 
 set start [clock seconds]
@@ -51,7 +51,7 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # Clock trees for clk and ring_clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 elapsed "clock_tree_synthesis"
 
@@ -90,9 +90,12 @@ proc tree_root {net} {
   return ""
 }
 
-# Each macro clock pin joins the leaf net that clocks most of the flops it talks to: the read
-# data capture flops for rclk, the address and write data launch flops for wclk.
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the net above the leaf
+# that clocks most of the flops it talks to: the read data capture flops for rclk, the address
+# and write data launch flops for wclk. Its arrival then matches those flops. Hung on the leaf
+# itself, the pin was up to 40 um from the leaf buffer and its slew reached 90 ps at SS.
 set hung {}
+set macro_buffers 0
 foreach entry $macro_clock_pins {
   lassign $entry inst pin gate
   set pattern [expr {$pin eq "rclk" ? "rdata_out*" : "w*_in*"}]
@@ -113,9 +116,31 @@ foreach entry $macro_clock_pins {
   if {[tree_root $leaf] ne $gate} {
     error "[$inst getName]/$pin: leaf [$leaf getName] is not below [[$gate getInst] getName]"
   }
-  [$inst findITerm $pin] connect $leaf
-  lappend hung "[$inst getName]/$pin [$leaf getName] ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] flops)"
+  set leaf_buffer [[net_driver $leaf] getInst]
+  set parent [[lindex [repeater_pins $leaf_buffer] 0] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_buffers]
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin] connect $net
+  incr macro_buffers
+
+  # Just outside the halo, level with the pin
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set macro_box [$inst getBBox]
+  set halo [expr {round([lindex $macro_halo 0] * [$block getDbUnitsPerMicron])}]
+  if {[$inst getOrient] eq "MY"} {
+    set x [expr {[$macro_box xMax] + $halo}]
+  } else {
+    set x [expr {[$macro_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend hung "[$inst getName]/$pin [$buffer getName] from [$parent getName], beside leaf [$leaf getName] ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] flops)"
 }
+global_connect
 puts [join $hung \n]
 
 # Legalize the tree
