@@ -11,11 +11,12 @@ LIB_DIR := build/flow/lib
 LOG_DIR = $(BUILD_DIR)/logs
 RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.v))
-THREADS := 8
+THREADS ?= 8
 TIMING_DRIVEN ?= 0
 FLOW_COMMON := flow/config.tcl flow/util.tcl
 
-export FLOW_HOME BUILD_DIR LIB_DIR RTL_FILES TIMING_DRIVEN
+FLOW_THREADS = $(THREADS)
+export FLOW_HOME BUILD_DIR LIB_DIR RTL_FILES TIMING_DRIVEN FLOW_THREADS
 export TMPDIR := /tmp
 
 YOSYS ?= yosys
