@@ -92,6 +92,7 @@ flow_times:
 clean_flow:
 	rm -rf $(BUILD_DIR)/*.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.txt $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 include flow/backend.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # Verification

@@ -54,5 +54,53 @@ outside the slice, and the LLR and pass-through links 590 ps.
 Hand-off views
 ==============
 
-``make views`` writes the GDS, LEF, Liberty (SS, TT and FF), the netlist, SPEF and the SDC of
-each mode into ``build/views``. The ring register map is in *Sumotori-MSDD slice interface*.
+``make views`` runs the flow to GDS where needed and writes the views below into
+``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - File
+     - Made by
+     - Use
+   * - ``msdd_slice.gds``
+     - Copy of the final GDS, which is merged from the final DEF and the cell layouts
+     - Tape-out merge. The eight SRAMs are empty cells, because the PDK has no layout for them.
+   * - ``msdd_slice.lef``
+     - ``write_abstract_lef`` on the final database. The run fails unless the size and every
+       pin (name, direction and shapes) match the database.
+     - Placement and routing of the DSP. The obstructions follow the slice's own metal
+       instead of covering each used layer whole, which would also cover the M5 and M6 edge
+       pins.
+   * - ``msdd_slice.v``
+     - ``write_verilog`` on the final database, without fill cells
+     - Flat STA with the SPEF, and gate-level simulation. It has no supply connections.
+   * - ``msdd_slice_SS.lib``, ``msdd_slice_FF.lib``
+     - ``write_timing_model`` on the final SPEF with propagated clocks and the functional
+       constraints, in one OpenROAD session per corner with only that corner loaded
+     - Timing model for synthesis and STA of the DSP, SS for setup and FF for hold
+   * - ``msdd_slice.spef``
+     - Copy of the parasitics that the finish step extracts with the PDK's extraction rules
+     - Flat STA with the netlist
+   * - ``msdd_slice.func.sdc``, ``msdd_slice.shift.sdc``, ``msdd_slice.common.sdc``
+     - Copies of the slice constraints. Each mode reads the common file from its own folder.
+     - Flat STA of the slice in function and in scan shift
+
+The timing model covers the functional mode only. ``scan_en`` is held low there and has no
+arcs, so shift timing must come from the netlist and SPEF with ``msdd_slice.shift.sdc``. Each
+clock pin carries the slice's clock insertion delay as minimum and maximum clock-tree-path
+arcs. The clock-to-output arcs count from the clock pin and so include that insertion delay,
+while the inputs have setup and hold constraints against their clock. ``VDD`` and ``VSS``
+appear in the model as input pins without capacitance and can be ignored.
+
+The SRAM macros have a typical view only. The model uses it at both corners with the 10%
+derate of the constraints, so any figure whose path passes through an SRAM is an estimate.
+
+We write the model from a copy of the functional constraints without ``set_driving_cell``,
+because ``write_timing_model`` would add the neighbour's port buffer to every arc, and the
+DSP's STA applies its own drivers. The port budgets in the SDC count from the mean clock
+arrival at the registers (``at_mean_arrival``), which the constraints take from
+``/opt/signoff/sdc.tcl``, so every tool that reads them needs that file.
+
+The ring register map is in *Sumotori-MSDD slice interface*.
