@@ -148,17 +148,18 @@ ci_flow: check_backward place check_floorplan
 
 ci: ci_signoff units fourstate fourstate_fault ci_flow ci_early
 
-# Sign-off: the whole flow to GDS, the sign-off command and the project's own checks. Every
-# check runs, and the target fails if any of them failed.
+# Sign-off: the whole flow to GDS, the sign-off command and the project's own checks, each of
+# them also on a faulty copy of its input. Every check runs, and the target fails if any of them
+# failed. The clock report reads the SPEF that finish wrote (ASAP7 has one RC corner).
 SIGNOFF_OUT := build/signoff/msdd_slice
-signoff: gds
+signoff: gds views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory units fourstate fourstate_fault || status=1; \
+	$(MAKE) --no-print-directory units fourstate fourstate_fault check_floorplan || status=1; \
 	$(MAKE) --no-print-directory scan_shift slvt_share CHECKS_DB=$(BUILD_DIR)/9_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock_report CHECKS_DB=$(BUILD_DIR)/9_final.odb \
-	  CHECKS_SPEF_SS=$(wildcard $(SIGNOFF_OUT)/parasitics/SS*.spef) \
-	  CHECKS_SPEF_FF=$(wildcard $(SIGNOFF_OUT)/parasitics/FF*.spef) || status=1; \
+	  CHECKS_SPEF_SS=$(BUILD_DIR)/9_final.spef CHECKS_SPEF_FF=$(BUILD_DIR)/9_final.spef || status=1; \
+	$(MAKE) --no-print-directory check_faults || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -1,6 +1,6 @@
 # Clock tree, routing, finish and GDS for msdd_slice, included by the Makefile
 
-.PHONY: backend cts groute route finish gds backend_times
+.PHONY: backend cts groute route eco finish gds backend_times
 
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
 KLAYOUT ?= klayout
@@ -22,9 +22,16 @@ route: $(BUILD_DIR)/8_route.odb
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_groute.odb
 	$(call run_stage,ROUTE_STAGE=detailed $(OPENROAD_RUN) flow/route.tcl,8_route)
 
+# Timing and electrical repair on the routed database, with the nets it touched routed again.
+# It copies the database through when the extracted timing needs nothing.
+eco: $(BUILD_DIR)/8_eco.odb
+$(BUILD_DIR)/8_eco.odb: flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) $(BUILD_DIR)/8_route.odb
+	$(call run_stage,EXTRACT_DB=8_route $(OPENROAD_RUN) flow/extract.tcl,8_extract)
+	$(call run_stage,$(OPENROAD_RUN) flow/eco.tcl,8_eco)
+
 # Fill, final checks, netlist and DEF
 finish: $(BUILD_DIR)/9_final.odb
-$(BUILD_DIR)/9_final.odb: flow/finish.tcl $(BACKEND_COMMON) $(BUILD_DIR)/8_route.odb
+$(BUILD_DIR)/9_final.odb: flow/finish.tcl $(BACKEND_COMMON) $(BUILD_DIR)/8_eco.odb
 	$(call run_stage,$(OPENROAD_RUN) flow/finish.tcl,9_final)
 
 # GDS from the final DEF and the cell GDS; the SRAMs have no layout and stay empty cells
@@ -42,6 +49,6 @@ $(BUILD_DIR)/9_final.gds: flow/gds.py $(BUILD_DIR)/9_final.odb
 	  -rd png_file=$(BUILD_DIR)/reports/9_final.png,9_gds)
 
 backend_times:
-	@for stage in 6_cts 7_groute 8_route 9_final 9_gds; do \
+	@for stage in 6_cts 7_groute 8_route 8_extract 8_eco 9_final 9_gds; do \
 	  test -f $(LOG_DIR)/$$stage.seconds && printf "%-16s %6s s\n" $$stage $$(cat $(LOG_DIR)/$$stage.seconds); \
 	done; true

@@ -1,10 +1,10 @@
 source flow/config.tcl
 source flow/util.tcl
 source flow/backend.tcl
-set_thread_count 6
+set_thread_count $threads
 suppress_message STA 1212
 
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_eco.odb
 read_corners
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -53,7 +53,7 @@ write_report $report_dir/final_timing.txt {
   report_clock_skew -setup
   report_clock_skew -hold
   report_clock_latency
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -max_slew -max_capacitance -violators
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -group_path_count 5 -digits 1
 }

@@ -1,0 +1,153 @@
+source flow/config.tcl
+source flow/util.tcl
+source flow/backend.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+set start [clock seconds]
+proc elapsed {step} {
+  global start
+  puts "eco: $step done at [expr {[clock seconds] - $start}] s"
+}
+
+# Routed database with its extracted parasitics at both corners
+read_db $build_dir/8_route.odb
+read_corners
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $repair_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set ::clock_tree_built 1
+read_sdc constraints/msdd_slice.func.sdc
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/8_route.spef
+}
+
+proc timing_summary {} {
+  return [list \
+    setup [sta::worst_slack_cmd max] \
+    hold [sta::worst_slack_cmd min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc write_eco_report {file} {
+  write_report $file {
+    foreach corner {SS FF} {
+      utl::report "corner $corner"
+      report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+      report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_check_types -max_slew -max_capacitance -violators
+    report_checks -path_delay max -group_path_count 5 -digits 1
+    report_checks -path_delay min -group_path_count 5 -digits 1
+  }
+}
+
+write_eco_report $report_dir/eco_before.txt
+set before [timing_summary]
+utl::report "before the ECO: $before"
+
+# The repair aims a few picoseconds past zero, since sign-off extracts afresh
+set setup_margin 5
+set hold_margin 5
+set needed [expr {[dict get $before setup] < $setup_margin * 1e-12 ||
+                  [dict get $before hold] < $hold_margin * 1e-12 ||
+                  [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
+if {!$needed} {
+  utl::report "no ECO needed"
+  write_db $build_dir/8_eco.odb
+  exit
+}
+
+# Pins of every net and master of every cell, to find what the repair touches
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set nets_before [net_signatures $block]
+set masters_before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair. Existing cells stay where they are; new and resized cells are legalized around them.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+elapsed "repair"
+
+# Wires of every net whose pins changed, or that reaches a resized cell, are routed again
+set touched {}
+set nets_after [net_signatures $block]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::report "nets touched: [dict size $touched], wires removed: $rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+elapsed "detailed route"
+
+set drc_count 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set handle [open $report_dir/eco_drc.rpt r]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+estimate_parasitics -global_routing
+write_eco_report $report_dir/eco_after.txt
+utl::report "after the ECO (global route parasitics on new nets): [timing_summary]"
+write_db $build_dir/8_eco.odb
+if {$drc_count > 0} {
+  error "the ECO's detailed route leaves $drc_count DRC violations"
+}

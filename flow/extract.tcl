@@ -1,0 +1,15 @@
+source flow/config.tcl
+source flow/util.tcl
+set_thread_count $threads
+
+# EXTRACT_DB names the checkpoint, whose SPEF is written beside it
+set name $::env(EXTRACT_DB)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $build_dir/$name.odb
+
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$name.spef
