@@ -58,3 +58,33 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_ring"]
 reason = "the lockup latch hands scan chain 4 from the clk flops to the ring_clk flops"
+
+# Clock-domain crossings (specification, section Crossings)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_reg"]
+reason = "the core reset is asserted asynchronously and leaves through a two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1_reg"]
+reason = "the ring reset is asserted asynchronously and leaves through a two-flop reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.enable_reg", "u_scale_crossing.scale_acknowledge_reg", "u_scale_crossing.scale_request_reg", "u_snapshot_crossing.snapshot_acknowledge_reg", "u_snapshot_crossing.snapshot_request_reg"]
+reason = "the enable level and the four-phase request and acknowledge levels of the scale and snapshot transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_crossing.snapshot_held[*]_reg"]
+to = ["u_snapshot_crossing.saturation_count_copy[*]_reg", "u_snapshot_crossing.symbol_count_copy[*]_reg"]
+reason = "held counts, loaded only on a snapshot request and copied by the ring after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_scale_crossing.scale_held[*]_reg"]
+to = ["u_scale_crossing.scale[*]_reg"]
+reason = "held scale, loaded only on a scale request and copied by the core after the synchronized acknowledge"
