@@ -1,13 +1,11 @@
 source flow/config.tcl
 source flow/util.tcl
 set_thread_count $threads
+suppress_message STA 1212
 
 # EXTRACT_DB names the checkpoint, whose SPEF is written beside it
 set name $::env(EXTRACT_DB)
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
+read_libraries
 read_db $build_dir/$name.odb
 
 source $platform_dir/setRC.tcl
