@@ -259,6 +259,45 @@ branch metrics and their pairwise differences (the backward use) and once with o
 metric and zero differences (the forward use). The cases include ties and metrics on both
 sides of the wrap.
 
+Checks beside the sign-off tool
+===============================
+
+The sign-off tool does not trace scan chains or count threshold flavours, and it judges the
+clock tree only at the typical corner, so the project has short checks of its own. ``make
+signoff`` runs each of them on the final database, and ``make check_faults`` runs each on a copy
+of its input with one planted fault and passes only when the check fails with its own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Planted fault (``tests/cases/checks``)
+   * - ``scripts/scan_shift.sh``
+     - a pattern flushed through each of the 8 chains of the final netlist comes out at
+       ``scan_out`` after the chain's length, inverted where the chain has an odd number of
+       inversions
+     - the SI pin of flop 500 of chain 2 moved to the net of flop 499, so the chain is one flop
+       short
+   * - ``scripts/slvt_share.tcl``
+     - at most 25% of the standard cells are SLVT
+     - 30% of the cells swapped to their SLVT twins
+   * - ``scripts/clock_report.tcl``
+     - at SS and FF in both modes, every register and SRAM clock pin within 60 ps of slew, skew
+       within 100 ps and the latest arrival within 500 ps (section Clock tree of the
+       specification)
+     - the busiest ``ring_clk`` leaf buffer swapped to ``HB1xp67``
+   * - ``scripts/check_floorplan.tcl``
+     - on the placed database: utilization 51% to 55%, keep-outs, pin sides, macro orientation,
+       scan chains and routing layers
+     - one macro turned to R180
+   * - ``scripts/check_backward_kept.py``
+     - all 384 β register bits of the backward units survive synthesis
+     - one β register bit removed from the netlist
+   * - four-state run (``make fourstate``)
+     - no control output is unknown after the resets
+     - the window valid flags left out of the reset (``make fourstate_fault``)
+
 Coverage and mutants
 ====================
 

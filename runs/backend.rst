@@ -125,6 +125,7 @@ macros. The M5 strap pairs run every 5.4 um, at 94.2 and 99.6 um around that col
 40.2 um right over lane 1's pin column, so their position alone does not explain the
 difference either. The next step is to compare the pin access points of lanes 1 and 3 and to
 route lane 3's macro nets alone in a small region, before any further full run. The step
-onto the track grid stays in the floorplan, because it puts every macro pin where a V3 via can
-land. ``flow/eco.tcl`` is not written yet,
+onto the track grid was kept at the time, on the belief that it puts every macro pin where a V3
+via can land. That belief was wrong, because M3 is blocked over the whole macro, and the record
+*Macro pin access* gives the cause that was found next. ``flow/eco.tcl`` is not written yet,
 and the shift mode and the sign-off command were not run on the back end.
