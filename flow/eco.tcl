@@ -94,8 +94,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair. Existing cells stay where they are; new and resized cells are legalized around them.
+# Slew and capacitance are repaired to 15% and 10% inside their limits, because sign-off's own
+# extraction left four pass-through data pins up to 13% over the slew limit after a repair to
+# the limit itself.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 # The repair may remove buffers, so cells are found again by name
@@ -154,9 +157,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-estimate_parasitics -global_routing
-write_eco_report $report_dir/eco_after.txt
-utl::report "after the ECO (global route parasitics on new nets): [timing_summary]"
+# Extracted timing after the ECO is reported by the finish stage
 write_db $build_dir/8_eco.odb
 if {$drc_count > 0} {
   error "the ECO's detailed route leaves $drc_count DRC violations"

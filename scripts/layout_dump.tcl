@@ -13,6 +13,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
 
+  # Fill has no function and would hide the cells
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
   if {[$master isBlock]} {
     set group macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {

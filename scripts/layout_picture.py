@@ -7,7 +7,7 @@ import zlib
 PIXELS_PER_UM = 4.0
 COLOURS = {
     "tap": (235, 235, 235),
-    "other": (170, 170, 170),
+    "other": (212, 212, 212),
     "lane0": (220, 60, 60),
     "lane1": (60, 160, 60),
     "lane2": (60, 60, 220),
