@@ -130,3 +130,54 @@ column.
      - not reached
      -
      - ``backend.rst``
+   * - place 4
+     - ``0ce3604``
+     - placement, macro pins on M4 tracks, strap pairs in the pin-side halos
+     - +129.1
+     - 0
+     - +8.3 (SS, ideal clocks)
+     -
+     -
+     - 11,213 um² with macros, 52.7%
+     - ``pin_access.rst``
+   * - clock tree 3
+     - ``0ce3604``
+     - clock tree and repair, on place 4
+     - +74.8
+     - 0
+     - +14.8
+     -
+     -
+     - 11,906 um² with macros, 56%
+     - ``pin_access.rst``
+   * - global route 3
+     - ``0ce3604``
+     - global route and repair
+     - +35.5
+     - 0
+     - +10.4
+     - 0
+     -
+     - 11,907 um² with macros, 56%
+     - ``pin_access.rst``
+   * - detailed route 3
+     - ``0ce3604``
+     - detailed route, 7 iterations, 70 min
+     -
+     -
+     -
+     -
+     - 0
+     - 11,907 um² with macros, 56%
+     - ``pin_access.rst``
+   * - ECO 3 and finish 3
+     - ``08057c4``
+     - ECO (46 buffers on 43 long pass-through nets, 19 resized cells, 6 hold buffers), fill,
+       extraction, GDS
+     - +125.0 (extracted)
+     - 0
+     - +7.3 (extracted)
+     -
+     - 0
+     - 11,912 um² with macros, 56%
+     - ``signoff_first.rst``
