@@ -181,3 +181,36 @@ column.
      - 0
      - 11,912 um² with macros, 56%
      - ``signoff_first.rst``
+   * - first full sign-off
+     - ``08057c4``
+     - ``signoff run`` over every check on ECO 3 and finish 3: FAIL on electrical, clocks and
+       IR drop, 24 checks pass
+     - +125.0
+     - 0
+     - +7.2
+     -
+     - 0
+     - 9,752.6 um² of cells, 56.0%
+     - ``signoff_first.rst``
+   * - clean sign-off
+     - ``5402ccc``
+     - ``make signoff`` from a clean checkout to GDS, views, ``signoff run`` and the own checks:
+       FAIL on electrical (3 pins) and record, IR drop and mutants open, 25 checks and every own
+       check pass
+     - +129.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 9,823.7 um² of cells, 56.3%
+     - ``signoff_clean.rst``
+   * - sign-off record
+     - ``5402ccc``
+     - ``signoff run --record`` on the database of the clean sign-off; writes ``signoff.csv``
+     - +129.4
+     - 0
+     - +5.8
+     -
+     - 0
+     - 9,823.7 um² of cells, 56.3%
+     - ``signoff_clean.rst``
