@@ -298,6 +298,11 @@ of its input with one planted fault and passes only when the check fails with it
      - no control output is unknown after the resets
      - the window valid flags left out of the reset (``make fourstate_fault``)
 
+Note that ``scripts/scan_shift.sh`` stops without a reason line when the simulator itself
+crashes. It still fails, but the log then has to be read. ``make check_faults`` runs the clock
+report on the clock tree database, where estimated parasitics already put one ``clk`` pin over
+the limit, so its fault case matches the ``ring_clk`` line only.
+
 Coverage and mutants
 ====================
 
