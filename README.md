@@ -68,13 +68,12 @@ synthesis through scan insertion, floorplan, power grid, placement, clock tree, 
 fill and GDS, the hand-off views, and the project's own checks, each seen to fail on a planted
 fault (`make check_faults`).
 
-Open, each with its figure in `signoff/pending`:
+Open (the first three are listed with their figures in `signoff/pending`):
 
 - Static IR drop: 4.32% on VDD and 3.76% on VSS, at the SRAMs. Each SRAM counts 6.1 mW, the
   specification's 1.5 mW on top of the 4.6 mW that the kit's SRAM Liberty already gives it, and
   each is fed by one M5 strap pair. The next run adds a macro grid with fine M5 straps over
-  each SRAM. The locked macro power is added to the Liberty's, so each SRAM counts about four
-  times the specification's figure. The pending row says so.
+  each SRAM.
 - Mutants: 22 of 30 caught over all modules (bar 85%), 15 of 20 in control. The eight survivors
   reach no port.
 - Slew: 3 pass-through data pins at up to 0.3335 ns against 0.32 ns, left after the ECO's
