@@ -143,5 +143,8 @@ What stays open
   result is the next step.
 - Static IR drop at the SRAMs (``signoff/pending``), for the reasons given in the record *First
   full sign-off*. Note that each SRAM counts 6.1 mW there, the 1.5 mW of the specification added
-  to the kit's Liberty power.
+  to the kit's Liberty power. A trial of the power grid stage alone, with M5 straps at a 1.08 um
+  pitch in the macro grid and M5 to M6 connections, gave 144 to 152 M4 to M5 vias per SRAM
+  against 18 to 19. It stopped on the grid's own pin check, because the pins had been placed for
+  the old grid, and it was neither routed nor analyzed for drop.
 - Mutants, unchanged (``signoff/pending``).
