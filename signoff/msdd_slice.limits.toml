@@ -13,8 +13,11 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The kit's SRAM Liberty already gives each macro about 4.6 mW at 850 MHz, above the 1.5 mW
+# that the specification assumes per SRAM, and macro_mw would come on top of it, so none is
+# added.
 [power]
-macro_mw = { fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }
+macro_mw = { fakeregfile_64x64 = 0.0, fakeregfile_128x64 = 0.0 }
 
 # Clocks
 
@@ -91,3 +94,8 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.59
 max = 1.61
+
+# Outline at RTL freeze: 118.908 x 190.080 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22603
