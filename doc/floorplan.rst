@@ -103,8 +103,58 @@ Power grid
 ----------
 
 The standard-cell rows take M1 and M2 rails. M5, M6 and M7 carry straps, and M8 and M9 form a
-mesh whose M9 straps are the block's VDD and VSS pins. The macros' M4 supply pins are reached
-from the M5 straps over them. Signals route on M1 to M7.
+mesh whose M9 straps are the block's VDD and VSS pins. Signals route on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pair pitch (um)
+     - Direction
+   * - M5 (core)
+     - 0.12
+     - 5.4
+     - vertical
+   * - M5 (over each SRAM)
+     - 0.12
+     - 2.16
+     - vertical
+   * - M6
+     - 0.288
+     - 10.8
+     - horizontal
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - horizontal, vertical
+
+The static drop limit is 3% of 0.7 V, or 21 mV per rail, with the M9 pins as the sources. The
+SRAMs set the grid over the macros. Each one draws about 4.6 mW on the workload (the kit's
+Liberty, typical only, so the figures here are estimates), which is 6.6 mA per rail, and it
+takes that current on 18 or 19 horizontal M4 bars of 0.096 x 8.17 um across its body. The
+path from the pins is M9, M8, the M7 strap beside or over the macro, the three M6 straps that
+cross it, the M5 straps over the body, and the M4-M5 vias into the bars. Sheet resistances are
+0.487 ohm/sq on M4, 0.463 on M5 and 0.38 on M6, and one V4 or V5 cut is 11.8 ohm.
+
+With the core grid alone, one M5 pair lay over each SRAM. That strap (3.9 ohm/um) carried all
+6.6 mA between M6 feeds 10.8 um apart, about 2.2 mA a span, which alone costs about 11 mV, and
+the three M5-M6 crossings carried 2.2 mA each. The macro grid therefore lays four M5 pairs at
+2.16 um across each body, from 0.72 um inside the pin edge, and joins them to the M4 bars and
+to the core's M6 straps. Each span then carries a quarter of the current, there are 12 M5-M6
+crossings and at least 72 M4-M5 vias per rail, and the M4 bars are fed every 2.16 um instead
+of from their middle. The straps take about 28 of the 174 M5 tracks over a macro, which only
+signals that cross the macro vertically use. The pass-through bus and the SRAM nets run
+horizontally on M4 and M6 and keep their tracks.
+
+We estimated both grids with OpenROAD's grid analysis on the placement of the clean-checkout
+sign-off at commit ``5402ccc``, with the cells' power of its workload, 4.6 mW in each SRAM and
+the M9 pins as sources (run record *Power grid over the SRAMs*). The worst drop on an SRAM fell
+from 22.3 to 14.3 mV on VDD and from 19.5 to 12.5 mV on VSS.
 
 Clock tree
 ----------

@@ -23,11 +23,15 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_groute.odb
 	$(call run_stage,ROUTE_STAGE=detailed $(OPENROAD_RUN) flow/route.tcl,8_route)
 
 # Timing and electrical repair on the routed database, with the nets it touched routed again.
-# It copies the database through when the extracted timing needs nothing.
+# Each round copies the database through when the extracted timing needs nothing. The second
+# round extracts the first one's result, since the wires that the first one routed were never
+# extracted before.
 eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.odb: flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) $(BUILD_DIR)/8_route.odb
 	$(call run_stage,EXTRACT_DB=8_route $(OPENROAD_RUN) flow/extract.tcl,8_extract)
-	$(call run_stage,$(OPENROAD_RUN) flow/eco.tcl,8_eco)
+	$(call run_stage,ECO_INPUT=8_route ECO_OUTPUT=8_eco_1 $(OPENROAD_RUN) flow/eco.tcl,8_eco_1)
+	$(call run_stage,EXTRACT_DB=8_eco_1 $(OPENROAD_RUN) flow/extract.tcl,8_extract_2)
+	$(call run_stage,ECO_INPUT=8_eco_1 ECO_OUTPUT=8_eco $(OPENROAD_RUN) flow/eco.tcl,8_eco)
 
 # Fill, final checks, netlist and DEF
 finish: $(BUILD_DIR)/9_final.odb
@@ -49,6 +53,6 @@ $(BUILD_DIR)/9_final.gds: flow/gds.py $(BUILD_DIR)/9_final.odb
 	  -rd png_file=$(BUILD_DIR)/reports/9_final.png,9_gds)
 
 backend_times:
-	@for stage in 6_cts 7_groute 8_route 8_extract 8_eco 9_final 9_gds; do \
+	@for stage in 6_cts 7_groute 8_route 8_extract 8_eco_1 8_extract_2 8_eco 9_final 9_gds; do \
 	  test -f $(LOG_DIR)/$$stage.seconds && printf "%-16s %6s s\n" $$stage $$(cat $(LOG_DIR)/$$stage.seconds); \
 	done; true

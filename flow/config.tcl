@@ -78,6 +78,8 @@ set core_margin 2.16
 set lane_count 4
 set band_height 20.0
 set stage_column_width 9.72
+set repeater_column_width 3.24
+set pass_repeater_cell BUFx4_ASAP7_75t_L
 set ring_region {0.35 0.65 14.0}
 set macro_corr fakeregfile_64x64
 set macro_alpha fakeregfile_128x64
@@ -99,6 +101,7 @@ set m6_strap {0.288 0.096 10.8 1.0}
 set m7_strap {0.544 0.072 10.8 2.0}
 set m8_strap {1.6 1.0 21.6 4.0}
 set m9_strap {1.6 1.0 21.6 4.0}
+set macro_m5_strap {0.12 0.072 2.16 0.78}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 

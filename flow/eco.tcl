@@ -11,7 +11,9 @@ proc elapsed {step} {
 }
 
 # Routed database with its extracted parasitics at both corners
-read_db $build_dir/8_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $build_dir/$input.odb
 read_corners
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -24,7 +26,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set ::clock_tree_built 1
 read_sdc constraints/msdd_slice.func.sdc
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/8_route.spef
+  read_spef -corner $corner $build_dir/$input.spef
 }
 
 proc timing_summary {} {
@@ -51,9 +53,9 @@ proc write_eco_report {file} {
   }
 }
 
-write_eco_report $report_dir/eco_before.txt
+write_eco_report $report_dir/${output}_before.txt
 set before [timing_summary]
-utl::report "before the ECO: $before"
+utl::report "before $output: $before"
 
 # The repair aims a few picoseconds past zero, since sign-off extracts afresh
 set setup_margin 5
@@ -62,8 +64,8 @@ set needed [expr {[dict get $before setup] < $setup_margin * 1e-12 ||
                   [dict get $before hold] < $hold_margin * 1e-12 ||
                   [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
 if {!$needed} {
-  utl::report "no ECO needed"
-  write_db $build_dir/8_eco.odb
+  utl::report "no repair needed in $output"
+  write_db $build_dir/$output.odb
   exit
 }
 
@@ -148,17 +150,17 @@ foreach name [dict keys $touched] {
 utl::report "nets touched: [dict size $touched], wires removed: $rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
 elapsed "detailed route"
 
 set drc_count 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set handle [open $report_dir/eco_drc.rpt r]
+if {[file exists $report_dir/${output}_drc.rpt]} {
+  set handle [open $report_dir/${output}_drc.rpt r]
   set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-# Extracted timing after the ECO is reported by the finish stage
-write_db $build_dir/8_eco.odb
+# Extracted timing after the last round is reported by the finish stage
+write_db $build_dir/$output.odb
 if {$drc_count > 0} {
   error "the ECO's detailed route leaves $drc_count DRC violations"
 }

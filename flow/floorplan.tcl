@@ -315,6 +315,49 @@ foreach stage {stage1 stage2} x0 [list $core_x0 [expr {$core_x1 - $stage_width}]
   add_region pass_$stage [list $x0 $band_y0 [expr {$x0 + $stage_width}] $band_y1] $members
 }
 
+# Repeater column at mid-width in the band, one buffer on every wire from stage 1 to stage 2.
+# These wires cross the die side by side on M4 and M6, where the coupling to their neighbours
+# raised the extracted capacitance to 0.27 fF/um against the placer's 0.17. Unbuffered, three
+# of them missed the slew limit after routing. Halving each wire leaves the repair at
+# placement with a wide margin.
+set stage1_flops [lsort [dict get $bus_flops stage1]]
+set repeater_master [$db findMaster $pass_repeater_cell]
+set repeaters {}
+foreach flop [lsort -unique [dict get $bus_flops stage2]] {
+  set data [$flop findITerm D]
+  set net [$data getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm $driver]} {
+    continue
+  }
+  set source [$driver getInst]
+  if {[is_repeater $source]} {
+    set upstream [net_driver [[lindex [repeater_pins $source] 0] getNet]]
+    if {$upstream eq "" || [string match *dbBTerm $upstream]} {
+      continue
+    }
+    set source [$upstream getInst]
+  }
+  if {[lsearch -exact -sorted $stage1_flops $source] < 0} {
+    puts "no repeater for [$flop getName]: its data comes from [$source getName]"
+    continue
+  }
+  set index [llength $repeaters]
+  set repeater [odb::dbInst_create $block $repeater_master u_passthrough.repeater_$index]
+  set wire [odb::dbNet_create $block u_passthrough.repeated_$index]
+  $data disconnect
+  $data connect $wire
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $wire
+  lappend repeaters $repeater
+}
+if {[llength $repeaters] < 288} {
+  error "[llength $repeaters] pass-through wires run from stage 1 to stage 2, expected 288"
+}
+set repeater_x0 [snap [expr {($core_x0 + $core_x1 - $repeater_column_width) / 2.0}] $core_x0 $site_width]
+set repeater_x1 [snap [expr {$repeater_x0 + $repeater_column_width}] $core_x0 $site_width]
+add_region pass_repeaters [list $repeater_x0 $band_y0 $repeater_x1 $band_y1] $repeaters
+
 # Ring logic by the north edge, centred between lanes 1 and 2: the ring itself and every
 # other flop on ring_clk
 lassign $ring_region ring_x0 ring_x1 ring_depth

@@ -21,7 +21,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Macros: their M4 supply pins are reached from the M5 straps
+# Macros: four M5 strap pairs across each body cross every M4 supply bar and meet the core's
+# M6 straps. One pair per macro left 22 mV on the SRAMs, most of it along that one M5 strap.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [concat $macro_halo $macro_halo]
+lassign $macro_m5_strap width spacing pitch offset
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -61,9 +61,10 @@ if {[info exists ::env(TIMING_DRIVEN)] && $::env(TIMING_DRIVEN)} {
 }
 elapsed "global placement"
 
-# Repair and legalization
+# Repair and legalization. Slew and capacitance are repaired to 10% inside their limits, because
+# routed wires couple more than the placement estimate allows for.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 elapsed "repair_design"
 detailed_placement

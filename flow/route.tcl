@@ -62,8 +62,8 @@ if {$stage eq "global"} {
     report_tns -min
   }
 
-  # Repair on global route parasitics
-  repair_design
+  # Repair on global route parasitics, which follow each net's own layers
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 10
   global_route -start_incremental
