@@ -48,7 +48,8 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=restart +ring_period_ns=18"
     ]
   },
   "spec": "doc/specification.rst",

@@ -287,6 +287,11 @@ Clocks
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
 
+With ``clk`` at 850 MHz, ``ring_clk`` may run at any frequency from 55 MHz to 100 MHz. The
+upper end is the frequency at which the ring is timed, and the lower end keeps four ring cycles
+shorter than the 64 core cycles for which the core ignores a snapshot request after its reset
+(see `Crossings`_).
+
 Both clocks of every SRAM macro are ``clk``. In ``shift`` both clock ports are driven at
 100 MHz and ``scan_en`` is high. Scan is full, in 8 chains balanced to within one flop. Clock
 gates take ``scan_en`` on their test input, so every register is clocked while shifting.

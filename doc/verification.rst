@@ -76,9 +76,10 @@ The testbench
 Drive and sample
 ----------------
 
-``clk`` takes its period from ``+period_ns`` and ``ring_clk`` runs at 10 ns, offset by
-3.301 ns. The odd number of picoseconds keeps every ring edge away from every core edge and
-drive time, so no check depends on the order of events within one time step. Inputs change
+``clk`` takes its period from ``+period_ns`` and ``ring_clk`` from ``+ring_period_ns`` (10 ns
+unless given), offset by 3.301 ns. The odd number of picoseconds keeps every ring edge away
+from every core edge and drive time, so no check depends on the order of events within one
+time step. This holds for any ring period that is an even number of picoseconds. Inputs change
 0.2 ns after a rising edge, and outputs are sampled at the edge. ``scan_en`` and ``scan_in``
 are held at zero.
 
@@ -133,6 +134,16 @@ segment) is computed by the testbench's own copy of the arithmetic, with the act
 symbol as the segment start. That copy is compared with the model on every other symbol of
 every run, and its scaling with ``scale_table.hex`` at the start of every run.
 
+After a core reset the engines may not start before the core holds a scale copy pulled after
+the reset, and the handshake of section *Crossings* of the specification sets the earliest
+time for that. The core raises its request at the first edge at which it runs again, and it
+copies the held scale only at a later edge at which it sees the acknowledge, so no symbol of
+the next edge can be taken. When the reset lasts longer than three ring cycles and four core
+cycles, the ring has seen the request low and dropped its acknowledge before the reset ends.
+The new request must then pass the ring's two-flop synchronizer, so no symbol within two ring
+cycles of the end of the reset can be taken. The RTL takes its first symbol about three core
+cycles after the later bound (40.0 ns after the reset against 36 ns in ``restart``).
+
 A scale write opens a window in which each LLR cycle must match either the old or the new
 scale in all four lanes, and once a cycle matches only the new scale every later one must. A
 core reset closes the list to the ring's ``LLR_SCALE`` when it starts and again when it ends,
@@ -159,6 +170,9 @@ These bounds and edges come from the specification and the interface.
    * - core reset, ``rst_n`` sampled low from edge a for K edges
      - LLRs and ``pt_out_valid`` low from edge a + 3 to a + K + 2, the pass-through words of
        edges a + 1 to a + K + 1 dropped, the word at edge a + K + 2 taken, counters cleared
+   * - first symbol taken after that core reset with ``ENABLE`` at 1
+     - never at edge a + K + 2 or the next, and never within two ring cycles of that edge when
+       K core cycles exceed three ring cycles and four core cycles
    * - ring reset, ``ring_rst_n`` sampled low from ring edge b for K edges
      - ``ring_out_strobe`` low from b + 3 to b + K + 2, bytes at b + 2 to b + K + 1 lost,
        registers at their reset values from b + 2, a frame taken from b + K + 2
@@ -238,8 +252,16 @@ Each run is started with ``+test=NAME``. The times are Verilator wall-clock seco
      - both resets at their minimum length from the power-up state, each alone, then together
        in six orders and overlaps with a snapshot and a scale write in flight (0.5 s)
      - all of the above after each reset
+   * - ``restart``
+     - ``workload.hex`` at scale 200 with ``ring_clk`` at 18 ns (``+ring_period_ns=18``, near
+       the slowest clock that the specification allows) and ``ENABLE`` held at 1. 24 core
+       resets, 16 of 69 to 91 cycles, which let the scale handshake fall idle, and 8 of 4
+       cycles, at offsets of 0 to 15 core cycles against the ring clock, each after a snapshot
+       command. Then 38 scale writes around a 4-cycle reset as in ``reset_core`` (2.0 s)
+     - first symbol after each reset against the bounds above, one restart per reset, every
+       LLR at the ring's scale, snapshots never torn, exact counters
 
-All nine runs take about 9 s together on the RTL.
+All ten runs take about 11 s together on the RTL.
 
 Unit tests
 ==========
@@ -306,7 +328,7 @@ the limit, so its fault case matches the ``ring_clk`` line only.
 Coverage and mutants
 ====================
 
-The sign-off tool measures coverage over all nine runs and draws mutants from the RTL. These
+The sign-off tool measures coverage over all ten runs and draws mutants from the RTL. These
 are the results of the current testbench.
 
 .. list-table::
@@ -325,12 +347,18 @@ are the results of the current testbench.
      - 22 of 30 caught (73%)
      - 85%
    * - mutants, control logic
-     - 15 of 20 caught (75%), 5 more proved equivalent
+     - 16 of 20 caught (80%), 5 more proved equivalent
      - 70%
 
 No line or branch is left uncovered. The draw over all modules misses its bar because eight of
-its mutants sit where no input sequence at the ports can show them. Five control mutants
-survive for the same kind of reason. The table names each survivor by the tool's number.
+its mutants sit where no input sequence at the ports can show them, and four control mutants
+survive for the same kind of reason. The tool's proof settles none of them. It stops at a fixed
+CPU limit (17 s for the search of a difference at an output of the design with its macros cut
+out, 20 s for the equivalence proof), and the ``patience`` setting does not raise that limit.
+The search does reach an output for mutants 7, 12 and 94. For 12 and 94 that output can only be
+an SRAM pin (the α RAM's write data, and the SRAM clocks while the engines are stopped),
+because the macros are cut out of the proof. The table names each survivor by the tool's
+number and gives the reason that no port shows it.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +371,9 @@ survive for the same kind of reason. The table names each survivor by the tool's
      - one bit of a modulo compare in a backward unit (``u_engine3`` warm-up, ``u_engine3``
        final, ``u_engine1`` final)
      - A backward unit loads one compare-select result into all four states and starts from
-       equal metrics, so βr is zero at the output unit whatever the value
-       (*Sumotori-MSDD slice specification*, section *Backward recursion*).
+       equal metrics, so β is equal in all states whatever the value, βr is zero at the output
+       unit and no LLR depends on β (*Sumotori-MSDD slice specification*, section *Backward
+       recursion*).
    * - 30
      - λ(2) of the final unit off by one (``u_engine2``)
      - as above
@@ -360,30 +389,31 @@ survive for the same kind of reason. The table names each survivor by the tool's
    * - 110
      - warm-up unit never steps (``u_engine2``)
      - as above
+   * - 12
+     - α(0) stored as 128 instead of 0 before a segment start (``u_engine1``)
+     - The stored word is read only for the segment's first symbol, whose reference is empty,
+       so its four λ are zero. Every σ of that symbol is then αr(m'), both bit classes have
+       the same maximum, and both LLRs are zero whatever α was stored.
    * - 7
      - bit 28 of the ring's saturation count stuck at 0
      - It needs 2^28 saturated LLRs after a core reset. At eight a cycle that is 33.5 million
        cycles (39 ms), far beyond the time budget of the runs.
-   * - 12
-     - α(0) stored as 128 instead of 0 before a segment start (``u_engine1``)
-     - The first symbol of a segment has an empty reference, so its four λ are zero. Every σ
-       of that symbol is then αr(m'), both bit classes have the same maximum, and both LLRs
-       are zero whatever α was stored.
-   * - 91
-     - scale marked valid when the core raises its request, before the copy arrives
-     - After a core reset the engines start with the copy's reset value of 0. The first
-       window's scale is loaded 105 edges after the start (*Sumotori-MSDD slice
-       specification*, section *Window schedule and latency*), and the fresh copy arrives
-       within 77 cycles of the end of the reset in every run. ``reset_core`` fails on it
-       only with the core clock at 0.5 ns, outside the specification.
    * - 94
      - engine clock gates always open
      - The engines are held in clear whenever they do not run, so the extra edges change
        nothing but power.
 
-The unit test of ``msdd_backward`` fails on 30 and 110, and on the three compare faults when
-they are placed in its own instances. Mutant 95 passes it too. Mutants 4, 26 and 103 lie in
-the engine's wiring, which no unit test includes.
+Mutant 91 marks the core's scale valid when the core raises its request, before the copy
+arrives. The engines then start at the edge after a core reset ends, with the copy's reset
+value of 0, although the fresh copy still arrives before the scale of their first window is
+loaded. It is caught by the start bound after a core reset, in ``restart`` and in
+``reset_core``.
+
+Placed in its own instances, the unit test of ``msdd_backward`` fails on 22, 24, 30 and 110.
+It passes with mutant 0, which changes β only when bit 3 of β is set and cQ, from 4 to 7, is
+the largest branch metric, a step that ``backward.hex`` does not contain. It also passes with
+mutant 95. Mutants 4, 26 and 103 lie in the engine's wiring and mutant 12 in the forward unit,
+which no unit test includes.
 
 Design review coverage
 ======================
@@ -406,8 +436,8 @@ Design review coverage
      - ``carrier`` (each quadrant, axes, -128, 30 to 40 degrees with a ramp), ``workload``
    * - R4
      - lost scale write, copies differing after a reset of one side
-     - ``scale`` (back-to-back writes), ``reset_core`` (writes before, during and after a
-       core reset), ``reset_ring``, ``reset_both``
+     - ``scale`` (back-to-back writes), ``reset_core`` and ``restart`` (writes before, during
+       and after a core reset), ``reset_ring``, ``reset_both``
    * - R5
      - macros in the floorplan
      - not a testbench item
@@ -483,10 +513,10 @@ Not covered
   zero-delay simulation with edges that never coincide this cannot occur. ``reset_core``
   places answers at the end of the 64-cycle guard of R7, but with the guard removed every run
   still passes, and the structure is left to the crossing check of the sign-off tool.
-- The rule that the engines wait for a fresh scale copy after a core reset cannot be seen at
-  the ports at the specified clocks, for the reason given for mutant 91. A core that keeps its
-  old copy across its reset passes every run. ``reset_core`` checks the rule as far as the
-  ports allow, and both faults fail it with the core clock at 0.5 ns.
+- After a core reset the engines do not start until the fresh scale copy has arrived, so the
+  value that the core's copy holds before then never reaches an LLR. A core that keeps its old
+  copy across its reset therefore passes every run. A core that starts its engines before the
+  copy arrives fails the start bound of ``reset_core`` and ``restart``.
 - A chain of two slices on the ring is not simulated. Hop counts are checked on one slice.
 - Only one N is simulated, since the testbench may not override the slice's parameter. The
   model and generator take any N.

@@ -15,7 +15,6 @@ module msdd_slice_tb;
 
   localparam real START_BOUND_NS = 1000.0;
   localparam real SWITCH_BOUND_NS = 200.0;
-  localparam real RING_PERIOD_NS = 10.0;
   localparam real DRIVE_DELAY_NS = 0.2;
   localparam real SEQUENCE_DELAY_NS = 0.1;
 
@@ -39,6 +38,7 @@ module msdd_slice_tb;
   localparam [1:0] CLASS_NONE = 2'd0;
   localparam [1:0] CLASS_START = 2'd1;
   localparam [1:0] CLASS_RUN = 2'd2;
+  localparam [1:0] CLASS_EARLY = 2'd3;
 
   // Ports
   reg clk;
@@ -89,6 +89,7 @@ module msdd_slice_tb;
   string test_name;
   integer seed;
   real period_ns;
+  real ring_period_ns;
   integer errors;
   reg finished;
 
@@ -134,6 +135,8 @@ module msdd_slice_tb;
   reg run_on;
   real start_deadline_ns;
   real start_request_ns;
+  integer reset_end_edge;
+  integer start_earliest_edge;
   integer stop_generation;
   real stop_begin_ns;
   real stop_end_ns;
@@ -323,6 +326,20 @@ module msdd_slice_tb;
         limit = -bound;
       else
         limit = value;
+    end
+  endfunction
+
+  // Cycles after the end of a core reset in which no symbol can be taken. The request rises at
+  // the first running edge, and the copy needs the acknowledge seen high at a later edge, so the
+  // engines take nothing up to the next edge. A reset long enough for the ring to see the
+  // request low and drop its acknowledge leaves the handshake idle, and then the new request
+  // must also pass the ring's synchronizer, which takes at least two ring cycles.
+  function automatic integer earliest_cycles(input integer reset_length);
+    begin
+      if (reset_length * period_ns > 3.0 * ring_period_ns + 4.0 * period_ns)
+        earliest_cycles = $rtoi(2.0 * ring_period_ns / period_ns);
+      else
+        earliest_cycles = 1;
     end
   endfunction
 
@@ -517,6 +534,8 @@ module msdd_slice_tb;
       generation = run_generation;
       if (core_held)
         symbol_class = CLASS_NONE;
+      else if (core_edge <= start_earliest_edge)
+        symbol_class = CLASS_EARLY;
       else if (run_on)
         symbol_class = ($realtime > start_deadline_ns) ? CLASS_RUN : CLASS_START;
       else if (stop_open && stop_generation == run_generation && $realtime <= stop_end_ns)
@@ -571,7 +590,10 @@ module msdd_slice_tb;
         if (!valid) begin
           fail($sformatf("llr_valid without eq_valid %0d cycles earlier", L));
         end else if (starts) begin
-          if (symbol_class == CLASS_NONE || generation != run_generation || generation == last_epoch_generation)
+          if (symbol_class == CLASS_EARLY)
+            fail($sformatf("LLR of a symbol taken %0d cycles after a core reset, before a fresh scale copy could arrive",
+                           t - reset_end_edge));
+          else if (symbol_class == CLASS_NONE || generation != run_generation || generation == last_epoch_generation)
             fail("LLR of a symbol that was not taken (stale, dropped or early)");
           else if (stop_open && generation <= stop_generation && $realtime > stop_end_ns)
             fail("LLR after the engines had to stop");
@@ -816,6 +838,8 @@ module msdd_slice_tb;
       // The engines wait for a copy pulled after the reset, so only the ring's value is admissible
       if (core_reset_first > 0 && n == core_reset_first + core_reset_length + 2) begin
         core_held = 0;
+        reset_end_edge = n;
+        start_earliest_edge = n + earliest_cycles(core_reset_length);
         scale_list[0] = reg_scale;
         scale_count = 1;
         scale_pos = 0;
@@ -1756,6 +1780,54 @@ module msdd_slice_tb;
     end
   endtask
 
+  // Core resets under full traffic with ENABLE held, meant for the slowest ring clock. Long
+  // resets let the scale handshake fall idle, so the first symbol taken after each of them
+  // shows when the fresh scale copy reached the core. Each round also takes a snapshot, whose
+  // answer the 64-cycle guard after a core reset must protect.
+  task automatic run_restart;
+    integer round;
+    integer long_length;
+    integer starts;
+    reg [71:0] counters;
+    integer command_edge;
+    integer done_edge;
+    begin
+      power_up(6, 6);
+      pt_on = 1;
+      load_case("workload");
+      enable(200);
+      play(-1);
+      wait_ns(1500.0);
+
+      long_length = $rtoi(4.0 * ring_period_ns / period_ns) + 8;
+      for (round = 0; round < 24; round = round + 1) begin
+        starts = epochs;
+        ring_write(ADDR_SNAPSHOT, 8'h00);
+        command_edge = snapshot_command_edge;
+        core_cycles(round % 16);
+        core_reset((round % 3 == 2) ? CORE_RESET_MIN : long_length + round);
+        wait_snapshot_idle(done_edge);
+        read_counters(counters);
+        check_snapshot(counters, command_edge, done_edge);
+        wait_ns(START_BOUND_NS + L * period_ns);
+        if (epochs != starts + 1)
+          fail($sformatf("%0d engine starts after core reset %0d, 1 expected", epochs - starts,
+                         round));
+      end
+
+      // Scale written around a core reset, with the slow handshake
+      for (round = 0; round < 112; round = round + 3)
+        scale_across_core_reset(round, CORE_RESET_MIN);
+      if (restarts_closed_new < 4 || restarts_closed_old < 4)
+        fail($sformatf("scale writes landed %0d times before a reset ended and %0d times after",
+                       restarts_closed_new, restarts_closed_old));
+
+      traffic_on = 0;
+      wait_ns(400.0);
+      snapshot_exact();
+    end
+  endtask
+
   // Ring reset mid-traffic, with the next frame at the first edge after the reset
   task automatic ring_reset_then_frame(input integer length, input [6:0] address,
                                        input [7:0] data);
@@ -1957,6 +2029,8 @@ module msdd_slice_tb;
       run_on = 0;
       start_deadline_ns = 0.0;
       start_request_ns = 0.0;
+      reset_end_edge = 0;
+      start_earliest_edge = 0;
       stop_generation = -1;
       stop_begin_ns = 0.0;
       stop_end_ns = 0.0;
@@ -2069,6 +2143,8 @@ module msdd_slice_tb;
         run_reset_ring();
       else if (test_name == "reset_both")
         run_reset_both();
+      else if (test_name == "restart")
+        run_restart();
       else
         fail({"unknown test ", test_name});
 
@@ -2093,13 +2169,15 @@ module msdd_slice_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = 10.0;
     initialize();
 
     fork
       forever #(period_ns / 2.0) clk = !clk;
       begin
         #(RING_OFFSET_NS);
-        forever #(RING_PERIOD_NS / 2.0) ring_clk = !ring_clk;
+        forever #(ring_period_ns / 2.0) ring_clk = !ring_clk;
       end
       forever begin
         @(posedge clk);
@@ -2110,7 +2188,7 @@ module msdd_slice_tb;
         ring_edge_work();
       end
       begin
-        #(2.0 * RING_PERIOD_NS);
+        #(2.0 * ring_period_ns);
         run_sequence();
       end
       begin
