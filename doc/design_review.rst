@@ -5,21 +5,27 @@ Design review
 The plan was reviewed before design work, by a first round of three passes (ordinary
 operation, limits and mode changes, budgets) and a second round of cases worked through the
 plan and the requirements. Each row below is a case that failed on the plan as first written.
-The fix is in *Sumotori-MSDD slice specification* unless the row says otherwise. Run names are
-the testbench's ``+test=`` runs, described in *Sumotori-MSDD verification plan*.
+The fix is in *Sumotori-MSDD slice specification* unless the row says otherwise.
+
+Each row names what covers it. Testbench runs are named by their ``+test=`` value and are
+described, with the unit tests, the four-state run and the own checks, in *Sumotori-MSDD
+verification plan*. The state is that of the run *clean sign-off* (commit ``5402ccc``, run
+record *Sign-off from a clean checkout*), where all nine testbench runs passed on the RTL and
+on the final netlist, and the own checks passed and each failed on its planted fault.
 
 First round
 ===========
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 10 30 20
+   :widths: 5 30 9 25 19 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - The final unit reads α for slot 0 of window w in the cycle in which the forward unit
        writes α for slot 0 of window w+4 to the same word, so slot 0 of every window gets a
@@ -30,6 +36,7 @@ First round
        (correlation) before window w+4 overwrites the words.
      - ``workload`` (bit-exact on slot 0 of every window); the RAM models return X on a read
        and a write of one word at one edge
+     - pass
    * - R2
      - The engines' clock gate closes before the synchronous clear acts, so a stop freezes
        ``llr_valid`` high and a restart replays stale LLRs. At power-up with ``ENABLE`` low the
@@ -37,7 +44,9 @@ First round
      - serious
      - The gate's enable is the run state, or the same delayed by one cycle, or the core
        reset, and the clear is the reset or a stopped state.
-     - ``enable``; four-state simulation with no unknown control output after reset
+     - ``enable``; the four-state run (``make fourstate``), which checks that no control
+       output is unknown after reset
+     - pass
    * - R3
      - Folding by absolute values reflects quadrants 2 and 4 instead of rotating them. At a
        30 degree carrier offset the margin between hypotheses falls from 1.0 to 0.37.
@@ -45,6 +54,7 @@ First round
      - Rotation by quadrant, results 0..128.
      - ``carrier`` (each quadrant, the axes and -128, a fixed 35 degree offset and a phase
        ramp)
+     - pass
    * - R4
      - A pushed scale handshake drops a second write within its round trip, and after a reset
        of one side the two copies differ.
@@ -52,29 +62,36 @@ First round
      - The core pulls the scale after its reset and after every transfer, and the engines stay
        stopped until the first copy.
      - ``scale`` (back-to-back writes), ``reset_core`` and ``reset_ring`` (LLRs at the ring's
-       scale after each reset)
+       scale after each reset), ``reset_both``
+     - pass. The wait for a fresh copy after a core reset cannot be seen at the ports (mutant
+       91 survives).
    * - R5
      - Two stacked macros (61.6 um) do not fit the middle third of the die, and their pin edge
        cannot face north or south in a 25 um column.
      - serious
      - One macro above and one below the pass-through band in each column, unrotated or
        mirrored, pins facing the lane's logic.
-     - placed floorplan picture in ``runs/``; the floorplan check in CI (orientation, sides,
-       keep-outs)
+     - the floorplan check (``make check_floorplan``: orientation, sides, keep-outs) on the
+       placed database; detailed route of *clean sign-off*
+     - pass, 0 route violations
    * - R6
      - The setup budget took 60 ps of flop overhead where the LVT scan flop needs 105 to
        125 ps at SS. Two compare levels in series leave the loop 30 ps short before wire.
      - serious
      - Six parallel compares and a one-hot select per state. SLVT on the loops only if a
        report shows the need.
-     - placed timing at SS with the loops listed, in the run record
+     - setup at SS in *clean sign-off*, with the state-metric loops under no exception
+     - met, +129.4 ps (estimate on SRAM paths)
    * - R7
      - A core reset during a snapshot reloads the held counter register while the ring samples
        it, so the ring reads a torn 72-bit value.
      - moderate
      - Held registers have no reset, and after its reset the core ignores the request for 64
        cycles.
-     - ``reset_core`` (core reset at each cycle offset of a snapshot)
+     - ``reset_core`` (core reset at each cycle offset of a snapshot), ``reset_both``; the
+       crossing check of ``signoff run``
+     - pass. A zero-delay simulation cannot tear a value, so the crossing check carries the
+       structure.
    * - R8
      - Three hand-offs of the window schedule had no margin, and one shared read-data register
        was overwritten while the warm-up unit still needed it.
@@ -83,48 +100,56 @@ First round
        The reorder buffer reverses 32 slots in 32 entries, which leaves no margin by
        construction. Its entries are flops, read and written at one index in one cycle, and
        the read takes the old value.
-     - ``workload`` and the RAM collision rule of R1
+     - ``workload``, ``bubbles`` and the RAM collision rule of R1
+     - pass
    * - R9
      - λ(2) = -cI wraps when cI saturates at -512, and a signed 12-bit reference wraps at
        2048.
      - moderate
      - Saturation to -511..511, an unsigned 12-bit reference and signed by unsigned products.
      - ``carrier`` (saturated negative correlation, largest reference)
+     - pass
    * - R10
      - With 36 identical slices a fixed frame address selects all of them.
      - moderate
      - Hop-count addressing, decremented at each slice.
      - ``ring`` (frames with hop counts 0 to 3 and 255)
+     - pass on one slice. A chain of slices is not simulated.
    * - R11
      - A scale in units of 1/64 saturates clean symbols above code 8, and ties-up rounding to
        -32..31 favours one bit value.
      - minor
      - Units of 1/1024, ties away from zero, limit -31..31.
-     - ``scale`` (sweep with mirror-image symbols)
+     - ``scale`` (sweep of every scale with mirror-image symbols)
+     - pass
    * - R12
      - The 1.6 aspect was applied to the core, but the requirement sets it for the outline.
      - minor
      - The die is 1.6 times as tall as wide and the core sits inside it.
-     - the sign-off goal on die height over width
+     - the sign-off goal on die height over width (1.59 to 1.61) in *clean sign-off*
+     - pass, 1.5985
    * - R13
      - At 61.2 GBd of capacity for 60 GBd the segment overlap is at most 2%, which sets a
        minimum segment length.
      - minor
      - None in the slice. The assumption is stated in *Sumotori-MSDD integration notes*.
-     - none
+     - none in the slice; an assumption in *Sumotori-MSDD integration notes*, section
+       *Segments*
+     - open at integration
 
 Second round
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 10 30 20
+   :widths: 5 30 9 25 19 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - S1
      - Neither the sign of an LLR nor which Gray bit's LLR comes first was defined, so a decoder
        built to the other convention sees every bit inverted or each pair swapped.
@@ -132,13 +157,16 @@ Second round
      - LLR = max over bit 0 minus max over bit 1, left Gray bit in ``[12j+11:12j+6]``. The
        decoder's convention must still be confirmed at integration.
      - ``carrier`` (directed symbols of each differential value with known signs), ``workload``
+     - pass. The decoder's convention is open at integration.
    * - S2
      - A counter read over the ring could mix two snapshots, because the host could not see
        when a snapshot had completed, in particular after a core reset.
      - serious
      - ``STATUS.SNAPSHOT_BUSY`` is set by the command and cleared after the ring has captured
        both counters. A command while busy is ignored.
-     - ``ring`` and ``reset_core``
+     - ``ring`` (busy status, a command while busy, a counter read while busy) and
+       ``reset_core``
+     - pass
    * - S3
      - The backward metrics are equal in all states, so both backward units never change an
        LLR. Flat synthesis can remove them, and no port test can kill a mutant inside them.
@@ -147,4 +175,6 @@ Second round
        checks in CI that all 384 are in the netlist with logic on their inputs. The backward
        unit has its own test against the reference model's absolute β. Mutants inside the
        units still survive the port-level testbench and are listed as open.
-     - ``tests/unit`` (backward unit); ``make check_backward``
+     - the unit test ``msdd_backward_tb`` (``make units``) and ``make check_backward`` on the
+       synthesis netlist
+     - pass. The mutants inside the units survive and are open.

@@ -89,7 +89,14 @@ band of 20.25 um around mid-height (84.78 to 105.03 um in the core). The west an
 bit 0 southmost and ``pt_in_valid`` above bit 287, so abutting slices line up. Stage 1 of the
 bus is a column of flops just inside the west edge and stage 2 a column just inside the east
 edge, each held there by a placement region inside the band. The wires between the two columns
-cross the die on M6 and M7, over the macros' M1 to M4 blockage.
+cross the die in the band, mostly on M4 and M6.
+
+Each of the 288 data wires from stage 1 to stage 2 has a ``BUFx4`` in a column 3.24 um wide at
+mid-width in the band (``u_passthrough.repeater_*``, region ``pass_repeaters``), added by the
+floorplan stage. Unbuffered, the wires were up to 129 um long, and because they run side by
+side their extracted capacitance reached 0.27 fF/um, against the 0.17 fF/um that placement
+assumes. Three of them missed the 320 ps slew limit at SS after routing. With the repeater each
+wire is about half as long. The valid bit goes through a gate and is left to the repair.
 
 Other pins
 ----------

@@ -2,17 +2,196 @@
 Sumotori-MSDD integration notes
 ===============================
 
-These notes are for the team that places 36 slices in the DSP and connects them to the
-equalizer, the SD-FEC decoder, the timing-recovery bus and the configuration ring.
+The DSP places 36 copies of ``msdd_slice``, 18 per polarization, and connects each to the
+equalizer, the SD-FEC decoder, its two neighbours on the timing-recovery bus and the
+configuration ring. These notes give what the DSP has to provide and what it gets. Ports,
+frames and registers are in *Sumotori-MSDD slice interface*, and the reasons behind the numbers
+are in *Sumotori-MSDD slice specification*.
 
-Bring-up
-========
+The slice is hardened as one flat level. It has no sub-blocks of its own, so every figure
+below is that of the whole slice, and flat timing across a hierarchy has nothing to judge
+inside it.
 
-After both resets have ended, the ring host writes ``LLR_SCALE`` if the reset value (64, that
-is 1/16) does not suit, and then ``CONTROL`` to 0x01 in each slice. A slice takes symbols from
-at most 1 µs after its ``CONTROL`` write. Until then its LLR link stays idle, which the FEC
-framing must tolerate. The pass-through bus runs from the end of the core reset, whatever the
-ring does.
+Outline and pins
+================
+
+The die is 118.908 x 190.080 um (22,601.9 um², height over width 1.5985), so 36 slices take
+about 0.81 mm² before any channel. Signal pins are 24 nm (M5) or 32 nm (M6) wide and 0.2 um
+deep, and they sit on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Content
+   * - north
+     - M5
+     - 91
+     - ``eq_valid``, ``eq_seg_start``, ``eq_data`` (69), each lane's bits over its own
+       column, lane 0 westmost; ``clk`` and ``rst_n`` at the middle (x = 59.436 and
+       59.916 um); the ring ports (20) on either side of them
+   * - south
+     - M5
+     - 66
+     - ``llr_valid``, ``llr_data`` (49), each lane over its column; ``scan_en``, ``scan_in``
+       and ``scan_out`` (17), each chain's pair over its eighth of the width
+   * - west
+     - M6
+     - 289
+     - ``pt_in_data[0]`` to ``pt_in_data[287]`` and ``pt_in_valid``
+   * - east
+     - M6
+     - 289
+     - ``pt_out_data[0]`` to ``pt_out_data[287]`` and ``pt_out_valid``
+   * - whole die
+     - M9
+     - 11
+     - ``VDD`` (5) and ``VSS`` (6), vertical straps 1.6 um wide from y = 2.151 to 187.929 um
+
+Abutment
+--------
+
+The pass-through bus is laid out for abutment. Bit i of ``pt_in_data`` and bit i of
+``pt_out_data`` have their pin centres at the same height, bit 0 southmost at y = 79.952 um and
+bit 287 at 109.712 um, with the valid pin on top at 109.776 um. Pins are one or two M6 tracks
+apart (0.064 or 0.128 um), with two wider gaps at the M6 power straps. Two slices placed side by
+side with their dies touching therefore connect ``pt_out_*`` of the west slice to ``pt_in_*``
+of the east slice bit for bit, with no routing between them. The DSP keeps the slices at the
+same y, unmirrored. A word leaves each slice exactly two ``clk`` cycles after it enters it.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Scan shift
+     - Insertion delay in the Liberty (SS, min to max)
+   * - ``clk``
+     - 850 MHz (1.176 ns)
+     - 100 MHz
+     - 234.6 to 335.5 ps
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - 74.0 to 91.9 ps
+
+Both clocks enter on the north edge, and each has a tree of its own in the slice. The DSP
+balances its own tree to the slice's clock pins with the insertion delay of the Liberty views.
+The clean-checkout sign-off measured a ``clk`` skew of 77.0 ps inside the slice and a latest
+arrival of 377.2 ps at SS.
+
+Both resets are active low and asynchronous, and the slice synchronizes each in its own
+domain. The DSP may drive them from any clock domain, and the pins may fall at any time, in
+either order and with any overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Inside the slice, pin to first synchronizer stage
+   * - ``rst_n``
+     - 4 cycles of ``clk``
+     - at most 1,176 ps, no hold requirement
+   * - ``ring_rst_n``
+     - 4 cycles of ``ring_clk``
+     - at most 1,176 ps, no hold requirement
+
+The slice's outputs are quiet while a domain is in reset (valid and strobe low, data zero),
+and the pass-through bus takes a word again at the third ``clk`` edge that samples ``rst_n``
+high.
+
+Port budgets
+============
+
+Each link is budgeted as if the neighbour launches from a flop next to its own port and
+captures into a flop there. A budget is the share of the clock period that lies outside the
+slice, counted from the mean clock arrival at the slice's registers. The slice meets its side
+of every budget with a minimum delay of 0 ps outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Outside the slice (max)
+     - Outside the slice (min)
+   * - ``eq_*``
+     - in
+     - ``clk``
+     - 470 ps
+     - 0 ps
+   * - ``llr_*``
+     - out
+     - ``clk``
+     - 590 ps
+     - 0 ps
+   * - ``pt_in_*``
+     - in
+     - ``clk``
+     - 590 ps
+     - 0 ps
+   * - ``pt_out_*``
+     - out
+     - ``clk``
+     - 590 ps
+     - 0 ps
+   * - ``ring_in_*``
+     - in
+     - ``ring_clk``
+     - 4 ns
+     - 0 ns
+   * - ``ring_out_*``
+     - out
+     - ``ring_clk``
+     - 4 ns
+     - 0 ns
+   * - ``scan_in``, ``scan_out`` (function, static)
+     - in, out
+     - ``clk`` (``scan_out[4]`` on ``ring_clk``, 4 ns)
+     - 590 ps
+     - 0 ps
+   * - ``scan_in``, ``scan_out`` (scan shift)
+     - in, out
+     - both at 100 MHz
+     - 2 ns
+     - 0 ns
+
+For an input, the neighbour's clock-to-output, its port buffer and the wire to the slice's pin
+must together take at most the budget after the clock edge, and the data must not change
+before that edge. For an output, the wire, the neighbour's port buffer and its setup time
+must fit in the budget, and the neighbour's capture must hold with data that can change right
+at the clock edge. While shifting, every port is held to at least the tightest functional
+budgets (470 ps in, 590 ps out). The slice is timed with a ``BUFx2_ASAP7_75t_L`` driving every
+input, clocks included, and a load of 1.5 fF on every output (that buffer's input and about
+5 um of wire). Other drivers or loads must be checked with the flat views.
+
+The clean-checkout sign-off met every budget, with a skew of 24.3 ps between the port
+registers.
+
+Power
+=====
+
+``VDD`` and ``VSS`` are the slice's M9 straps, and the DSP's grid lands on them from above.
+The slice carries its own grid from M9 down to the rails and the SRAM pins.
+
+The slice may use 3% of the supply per rail for static drop, measured from its M9 pins to
+any cell or SRAM pin. At 0.7 V that is 21 mV on each of ``VDD`` and ``VSS``. Because the slice
+is one flat level, the whole 3% belongs to it and there is no inner level to share it with,
+and the DSP's grid must bring the supply to the M9 pins within what is left of the chip's own
+budget.
+
+The slice draws an estimated 83.0 mW at TT on the workload, 48.7 mW of it in the SRAMs, so
+about 119 mA per rail at 0.7 V. The clean-checkout sign-off found a static drop of 4.32% on
+``VDD`` and 3.76% on ``VSS``, worst at the SRAMs, so the slice does not yet fit its share (see
+`Open items`_). Both drop figures and the power are estimates, because the SRAMs have a typical
+Liberty view only.
 
 The ring
 ========
@@ -24,42 +203,52 @@ hop count, so the frame returns to the host after 36 ring cycles, with a hop cou
 separated by at least one idle ring cycle. The host reads the counters in three steps: write
 ``SNAPSHOT``, poll ``STATUS`` until ``SNAPSHOT_BUSY`` is 0, then read the nine counter bytes.
 
+Bring-up
+--------
+
+After both resets have ended, the ring host writes ``LLR_SCALE`` if the reset value (64, that
+is 1/16) does not suit, and then ``CONTROL`` to 0x01 in each slice. Writing the scale first
+keeps every LLR at the chosen scale. A slice takes symbols from at most 1 µs after its
+``CONTROL`` write. Until then its LLR link stays idle, which the FEC framing must tolerate. The
+pass-through bus runs from the end of the core reset, whatever the ring does.
+
 LLR convention
 ==============
 
-An LLR is max over the transitions whose bit is 0 minus max over those whose bit is 1, so a
-positive LLR favours 0. The left bit of the Gray-mapped differential symbol (0 to 00, 1 to 01,
-2 to 11, 3 to 10) has its LLR in ``llr_data[12j+11:12j+6]`` and the right bit in
-``llr_data[12j+5:12j]``. The SD-FEC decoder must be built to the same convention, and this
-has to be confirmed with its owner before tape-out.
+The SD-FEC decoder must be built to the slice's convention, and this has to be confirmed with
+its owner before tape-out:
+
+- An LLR is the best metric over the transitions whose bit is 0 minus the best over those whose
+  bit is 1, so a positive LLR favours 0.
+- Each lane carries the two bits of its Gray-mapped differential symbol (0 to 00, 1 to 01, 2 to
+  11, 3 to 10). The left bit's LLR is ``llr_data[12j+11:12j+6]`` and the right bit's
+  ``llr_data[12j+5:12j]``, both 6-bit two's complement in -31..31. The value -32 never occurs.
+- The LLRs of the symbol taken at edge t leave at edge t + 144 on the same lane, with
+  ``llr_valid`` high. ``llr_data`` is zero while ``llr_valid`` is low.
+
+For example, a clean symbol whose phase advanced by 90 degrees (d = 1, bits 01) gives a
+positive left LLR and a negative right LLR.
 
 Segments
 ========
 
 The equalizer's segments overlap, because each segment's reference and trellis must settle
 before its LLRs are used. Eighteen slices give 61.2 GBd for 60 GBd per polarization, so the
-overlap can be at most 2% of the symbols. With an overlap of N + 4 = 20 symbols, segments must
-be at least 1,000 symbols long. The slice itself accepts any segment length, including one
-symbol.
-
-Abutment
-========
-
-The pass-through pins are on M6 at the same heights on the west and east edges, with bit 0
-southmost, so slices abut with the bus straight across. The bus leaves each slice exactly two
-core cycles after it enters. Port budgets assume that the neighbour on each link launches or
-captures with a flop next to its own port. The equalizer link has 470 ps of its 1,176 ps
-outside the slice, and the LLR and pass-through links 590 ps.
+overlap can be at most 2% of the symbols. With an overlap of N + 4 = 12 symbols at N = 8,
+segments must be at least 600 symbols long. The slice itself accepts any segment length,
+including one symbol.
 
 Hand-off views
 ==============
 
-``make views`` runs the flow to GDS where needed and writes the views below into
-``build/flow/views``.
+``make views`` runs the flow to GDS where needed and writes the views into
+``build/flow/views``. The Liberty corners are the ASAP7 SS and FF NLDM cell views. The SRAMs
+have a typical view only, which the model uses at both corners. The extraction has one RC
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 43 35
+   :widths: 24 40 36
 
    * - File
      - Made by
@@ -91,16 +280,95 @@ The timing model covers the functional mode only. ``scan_en`` is held low there 
 arcs, so shift timing must come from the netlist and SPEF with ``msdd_slice.shift.sdc``. Each
 clock pin carries the slice's clock insertion delay as minimum and maximum clock-tree-path
 arcs. The clock-to-output arcs count from the clock pin and so include that insertion delay,
-while the inputs have setup and hold constraints against their clock. ``VDD`` and ``VSS``
-appear in the model as input pins without capacitance and can be ignored.
+while the inputs have scalar setup and hold constraints against their clock. ``VDD`` and
+``VSS`` appear in the model as input pins without capacitance and can be ignored.
 
-The SRAM macros have a typical view only. The model uses it at both corners with the 10%
-derate of the constraints, so any figure whose path passes through an SRAM is an estimate.
+Note that the model is written without the constraints' derates. ``write_timing_model`` sets
+them aside while it measures, so neither the 5% on cells and wires nor the 10% on the SRAMs is
+in the Liberty. The model is also written without the driver on the clock port, because that
+driver would otherwise be added to every arc. The clock-to-output arcs hold the latest arrival
+only, so the FF view gives the latest FF arrival and not the earliest.
 
-We write the model from a copy of the functional constraints without ``set_driving_cell``,
-because ``write_timing_model`` would add the neighbour's port buffer to every arc, and the
-DSP's STA applies its own drivers. The port budgets in the SDC count from the mean clock
-arrival at the registers (``at_mean_arrival``), which the constraints take from
-``/opt/signoff/sdc.tcl``, so every tool that reads them needs that file.
+We write the model from a copy of the functional constraints without ``set_driving_cell``.
+The port budgets in the SDC count from the mean clock arrival at the registers
+(``at_mean_arrival``), which the constraints take from ``/opt/signoff/sdc.tcl``, so every tool
+that reads them needs that file.
 
-The ring register map is in *Sumotori-MSDD slice interface*.
+Reading the views back
+----------------------
+
+``make views_check`` reads every view once in the tool that uses it and compares the SS
+Liberty with the slice's own timing. It builds nothing, so ``make views`` comes first, and
+``VIEW_CHECK_DIR`` points it at another folder of views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Read and checked
+   * - LEF, SS and FF Liberty
+     - in OpenROAD, around a wrapper that instantiates the slice as a black box; the LEF
+       must give a ``CLASS BLOCK`` macro, and both Liberty views must have exactly the LEF's
+       pins with the same directions
+   * - GDS
+     - in KLayout; one top cell ``msdd_slice`` whose outline equals the LEF's ``SIZE``, every
+       metal from M1 to M9, and a label for every LEF pin on that pin's layer
+   * - netlist, SPEF, shift SDC
+     - in OpenROAD as a flat STA; the netlist must have as many cells as the final database
+       without fill, and the SPEF must leave as many drivers without parasitics as the final
+       extraction does
+   * - functional SDC
+     - in OpenROAD on the final database with its SPEF
+   * - port timing
+     - setup and hold of 13 inputs and the clock-to-output of 11 outputs at SS, from the
+       Liberty under a ``BUFx2_ASAP7_75t_L`` driver and 1.5 fF, against the final database
+       with its SPEF and the functional constraints; a figure differs when the two are more
+       than 10 ps apart, and FF clock-to-output must lie below SS
+
+The check fails on any view that cannot be read and on any figure that differs. On the views
+of the clean-checkout sign-off it read every view and failed on the port timing. Without
+derates the flat figures come within 11 ps of the Liberty, the rest coming from the port
+drivers, which the model leaves out. With them the Liberty is optimistic at 36 of the 37 compared figures, by up to 21 ps
+for setup, 36 ps for hold and 41 ps for clock-to-output (``llr_valid``). Until the views carry
+the derates, the links to the slice are timed flat with the netlist, the SPEF and the slice's
+constraints, or the model's figures are taken with at least that much extra margin.
+
+Open items
+==========
+
+The slice is not signed off. The clean-checkout sign-off passed 25 checks and failed on
+three pin slews and on its missing record row, and the static IR drop and the mutants are
+open. These items and estimates come with the views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - static IR drop
+     - 4.32% on ``VDD`` and 3.76% on ``VSS`` against the 3% share, at the SRAMs (estimate). A
+       grid with fine M5 straps over each SRAM is the planned fix.
+   * - slew
+     - 3 pass-through data pins at up to 0.3335 ns against the 0.32 ns limit at SS, inside the
+       slice between the two bus stages
+   * - timing model
+     - no derates, optimistic by up to 41 ps against the slice's own SS timing at the sampled
+       ports; clock-to-output holds the latest arrival only
+   * - SRAM views
+     - typical only, so every path through an SRAM, the power (83.0 mW at TT, 48.7 mW in the
+       SRAMs) and the IR drop are estimates
+   * - SRAM layout
+     - the eight SRAMs are empty cells in the GDS, and the tape-out merge must supply them
+   * - LLR convention
+     - to be confirmed with the owner of the SD-FEC decoder
+   * - ring chain
+     - hop counts are simulated on one slice, and a chain of two or more slices on the ring
+       has not been simulated
+   * - segment length
+     - at least 600 symbols at the 2% overlap, an assumption about the equalizer that the
+       slice does not check
+   * - mutants
+     - 22 of 30 caught over all modules (bar 85%), 15 of 20 in control; the survivors reach
+       no port

@@ -221,84 +221,174 @@ Broken frames
 Registers
 =========
 
+The ring registers live in the ``ring_clk`` domain. A write takes effect at the ring edge
+that follows the frame's data byte, and a read returns the value that the register holds at
+the ring edge that samples the read's data byte. A read that follows a write to the same
+register therefore returns the new value, since the next frame's data byte comes at least
+three ring cycles later. The reset values are those after a ring reset. A core reset does not
+change any ring register. Addresses 0x0D to 0x7F are unmapped.
+
 .. list-table::
    :header-rows: 1
+   :widths: 9 17 6 7 7 32 22
 
    * - Address
-     - Name
+     - Field
+     - Bits
      - Access
      - Reset
-     - Content
+     - Side effects
+     - Read while ``SNAPSHOT_BUSY`` is 1
    * - 0x00
-     - ``CONTROL``
+     - ``CONTROL.ENABLE``, bit 0
+     - 1
      - RW
-     - 0x00
-     - bit 0 ``ENABLE``: the engines run; bits 7:1 read 0
+     - 0
+     - A change from 0 to 1 starts the engines within 1 µs and a change from 1 to 0 stops
+       them within 200 ns (*Sumotori-MSDD slice specification*, section *Enable*). A write
+       of the value the bit already holds changes nothing.
+     - current value
+   * - 0x00
+     - ``CONTROL``, bits 7:1
+     - 7
+     - RO
+     - 0
+     - Written bits are dropped.
+     - 0
    * - 0x01
      - ``LLR_SCALE``
+     - 8
      - RW
      - 0x40
-     - LLR scale, unsigned, in units of 1/1024
+     - Unsigned, in units of 1/1024. The core pulls a new value through the scale crossing,
+       and all four lanes switch to it at one window boundary within 200 ns. A read returns
+       the ring's register, which the engines may not use yet. Every value is legal, and 0
+       makes every LLR zero.
+     - current value
    * - 0x02
-     - ``STATUS``
+     - ``STATUS.SNAPSHOT_BUSY``, bit 0
+     - 1
      - RO
-     - 0x00
-     - bit 0 ``SNAPSHOT_BUSY``; bits 7:1 read 0
+     - 0
+     - Set at the ring edge that takes a ``SNAPSHOT`` write, cleared after the ring has copied
+       both counters. Writes to ``STATUS`` are ignored.
+     - 1
+   * - 0x02
+     - ``STATUS``, bits 7:1
+     - 7
+     - RO
+     - 0
+     - none
+     - 0
    * - 0x03
      - ``SNAPSHOT``
+     - 8
      - WO
-     - 
-     - a write of any value starts a counter snapshot while ``SNAPSHOT_BUSY`` is 0, and is
-       ignored while it is 1; ``SNAPSHOT_BUSY`` reads 1 from the next frame on
+     - none
+     - A write of any value while ``SNAPSHOT_BUSY`` is 0 starts a counter snapshot and sets
+       ``SNAPSHOT_BUSY``. A write while it is 1 is ignored and leaves no trace.
+     - 0x00, as at any time
    * - 0x04 to 0x08
-     - ``SYMBOL_COUNT``
+     - ``SYMBOL_COUNT[39:0]``, least significant byte at 0x04
+     - 40
      - RO
-     - 0x00
-     - snapshot of the 40-bit symbol counter, least significant byte at 0x04
+     - 0
+     - Ring copy of the 40-bit symbol counter at the last completed snapshot. Bits 1:0 always
+       read 0, because the counter advances by four symbols per LLR cycle.
+     - previous snapshot until the ring edge that copies the new one, the new snapshot from
+       then on
    * - 0x09 to 0x0C
-     - ``SATURATION_COUNT``
+     - ``SATURATION_COUNT[31:0]``, least significant byte at 0x09
+     - 32
      - RO
+     - 0
+     - Ring copy of the 32-bit saturation counter at the last completed snapshot
+     - as ``SYMBOL_COUNT``
+   * - 0x0D to 0x7F
+     - unmapped
+     - 
+     - 
+     - 
+     - Writes are ignored.
      - 0x00
-     - snapshot of the 32-bit saturation counter, least significant byte at 0x09
 
-All other addresses up to 0x7F are unmapped. The counter registers are the ring's copy of the
-last completed snapshot. A ring reset clears them.
+The counters themselves sit in the core. A core reset clears them, and the ring copies keep
+their values until the next snapshot completes. A ring reset clears the copies.
+
+All 72 counter bits are copied at one ring edge, so while ``SNAPSHOT_BUSY`` is 1 a series of
+counter reads returns bytes of the previous snapshot up to that edge and bytes of the new one
+after it. Nine reads take nine frames, so such a series can mix the two snapshots. The host
+writes ``SNAPSHOT``, waits until ``STATUS`` reads 0 and only then reads the counters.
 
 Where requests meet
 ===================
 
+Frames follow one another on the ring with at least one idle cycle between them, so two ring
+accesses never reach a register at one edge. Writes take effect in frame order, and the last
+write to a register wins. The cases below are those where a ring access meets a transfer of a
+crossing, a reset or the traffic.
+
 .. list-table::
    :header-rows: 1
+   :widths: 38 62
 
    * - Case
      - Outcome
    * - ``LLR_SCALE`` written during traffic
-     - all four lanes switch from the old to the new scale at one cycle, within 200 ns after the
-       frame's data byte; every LLR leaves with either the old or the new scale, and once one
+     - All four lanes switch from the old to the new scale at one cycle, within 200 ns after the
+       frame's data byte. Every LLR leaves with either the old or the new scale, and once one
        leaves with the new scale every later one does. Which symbol is the first with the new
        scale is free.
+   * - ``LLR_SCALE`` written while a scale transfer is in flight
+     - The held register takes ``LLR_SCALE`` at the ring edge that sees the core's request. A
+       write after that edge goes with the next transfer, which the core requests as soon as
+       the current one completes, so it still reaches the engines within 200 ns.
    * - ``LLR_SCALE`` written twice within one handshake round trip
-     - the engines end with the second value; the first may be skipped
-   * - ``SNAPSHOT`` written while ``SNAPSHOT_BUSY`` is 1
-     - ignored
-   * - counter registers read while ``SNAPSHOT_BUSY`` is 1
-     - each byte is from the previous or the new snapshot, and which one is free; the host
-       reads the counters only after ``STATUS`` reads 0
-   * - snapshot and LLRs in one cycle
-     - a snapshot holds the count of LLRs that left at edges before the edge at which the core
-       loads the held register, and none that leave at or after it
+     - The engines end with the second value. The first may be skipped.
+   * - ``LLR_SCALE`` written while ``ENABLE`` is 0, or during a core reset
+     - The core takes the value as usual, or pulls it after its reset, and the engines start
+       with it.
+   * - ``LLR_SCALE`` and ``CONTROL`` written in successive frames
+     - Each takes effect on its own. With ``ENABLE`` written first, the first LLRs can carry
+       the old scale, so the host writes ``LLR_SCALE`` first.
    * - ``CONTROL`` written to 0 during traffic
-     - from one cycle, which is free within 200 ns after the data byte, no further symbol is
-       taken and every LLR still in flight is dropped; ``llr_valid`` falls and stays low
+     - From one cycle, which is free within 200 ns after the data byte, no further symbol is
+       taken and every LLR still in flight is dropped. ``llr_valid`` falls and stays low.
    * - ``CONTROL`` written to 1
-     - from one cycle within 1 µs, every valid symbol is taken; the first is a segment start
+     - From one cycle within 1 µs, every valid symbol is taken. The first is a segment start.
+   * - ``CONTROL`` written to the value it holds
+     - No effect. The engines neither stop nor restart.
+   * - ``CONTROL`` written to 0 and then to 1 in successive frames
+     - ``ENABLE`` holds each value for at least four ring cycles, which its synchronizer always
+       sees. The engines stop, drop everything in flight and start again with a segment start.
+   * - ``CONTROL`` written during a core reset
+     - Served as usual. ``ENABLE`` at 1 takes effect after the reset has ended and the core has
+       pulled the scale, within 1 µs.
+   * - ``SNAPSHOT`` written while ``SNAPSHOT_BUSY`` is 1
+     - Ignored, also at the ring edge at which the bit clears. No status shows the lost
+       command, which is why the host writes ``SNAPSHOT`` only after ``STATUS`` has read 0.
+   * - counter registers read while ``SNAPSHOT_BUSY`` is 1
+     - Each byte is from the previous or the new snapshot, as given under `Registers`_.
+   * - ``CONTROL``, ``LLR_SCALE`` or an unmapped address written during a snapshot
+     - The write acts as at any other time and does not change the snapshot.
+   * - snapshot and LLRs in one cycle
+     - A snapshot holds the count of LLRs that left at edges before the edge at which the core
+       loads the held register, and none that leave at or after it.
+   * - ``SNAPSHOT`` written during a core reset
+     - The core answers no request during its reset and for 64 core cycles after it, so
+       ``SNAPSHOT_BUSY`` stays 1 through the reset and the snapshot holds the counts after it.
    * - core reset during a snapshot
-     - a snapshot that the core had not answered completes with the counts after the reset,
-       one that it had answered completes with that answer, and none mixes the two
+     - A snapshot that the core had not answered completes with the counts after the reset. One
+       that it had answered completes with that answer. None mixes the two.
    * - ring reset during a snapshot
-     - abandoned; ``SNAPSHOT_BUSY`` reads 0 and the counter registers 0
+     - Abandoned. ``SNAPSHOT_BUSY`` reads 0 and the counter registers 0. The next snapshot
+       waits until the core has dropped its answer to the abandoned one.
+   * - ring reset during a frame
+     - The rest of the frame is dropped, and a write in it has no effect.
    * - ``rst_n`` low while symbols are in flight
-     - every LLR in flight is dropped; ``llr_valid`` is low after the third edge that samples
-       ``rst_n`` low
+     - Every LLR in flight is dropped. ``llr_valid`` is low after the third edge that samples
+       ``rst_n`` low.
+   * - both resets
+     - Either order and any overlap. Each domain comes out of its own reset as above.
    * - counter overflow
      - wraps (2^40 and 2^32)

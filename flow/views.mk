@@ -31,3 +31,22 @@ $(VIEW_DIR)/msdd_slice.gds: $(BUILD_DIR)/9_final.gds
 $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+# Each view read back in the tool that uses it, and the Liberty's port timing against the
+# slice's own at SS. It reads the views as they are and builds none, so run make views first.
+# VIEW_CHECK_DIR may point at any folder of views.
+.PHONY: views_check
+
+VIEW_CHECK_DIR ?= $(VIEW_DIR)
+VIEW_CHECK_OUT ?= $(BUILD_DIR)/views_check
+VIEW_CHECK_RUN = VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_CHECK_OUT=$(VIEW_CHECK_OUT) $(OPENROAD_RUN) flow/views_check.tcl
+
+views_check: $(LIBS)
+	@rm -rf $(VIEW_CHECK_OUT)
+	@mkdir -p $(VIEW_CHECK_OUT)
+	$(call run_stage,VIEW_CHECK_STEP=abstract $(VIEW_CHECK_RUN),views_check_abstract)
+	$(call run_stage,$(KLAYOUT) -zz -r flow/views_check.py -rd view_dir=$(VIEW_CHECK_DIR) -rd design=msdd_slice \
+	  -rd layer_file=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd results=$(VIEW_CHECK_OUT)/gds.txt,views_check_gds)
+	$(call run_stage,VIEW_CHECK_STEP=netlist $(VIEW_CHECK_RUN),views_check_netlist)
+	$(call run_stage,VIEW_CHECK_STEP=flat $(VIEW_CHECK_RUN),views_check_flat)
+	$(call run_stage,VIEW_CHECK_STEP=table $(VIEW_CHECK_RUN),views_check)
