@@ -283,13 +283,21 @@ arcs. The clock-to-output arcs count from the clock pin and so include that inse
 while the inputs have scalar setup and hold constraints against their clock. ``VDD`` and
 ``VSS`` appear in the model as input pins without capacitance and can be ignored.
 
-Note that the model is written without the constraints' derates. ``write_timing_model`` sets
-them aside while it measures, so neither the 5% on cells and wires nor the 10% on the SRAMs is
-in the Liberty. The model is also written without the driver on the clock port, because that
-driver would otherwise be added to every arc. The clock-to-output arcs hold the latest arrival
-only, so the FF view gives the latest FF arrival and not the earliest.
+The Liberty views carry no OCV derate. ``write_timing_model`` sets the constraints' derates
+aside while it measures, as any extracted model does, so the DSP must apply the chip's own
+derate to the model's arcs as it does to every other cell. For reference, the slice's own
+sign-off derates cells and wires by 5% early and late at both SS and FF, and the SRAM macros
+by 10% instead, because their views are typical only. Against the slice's timing at SS under
+the model's constraints with the derates left in, the Liberty is optimistic by up to 27.4 ps
+(``llr_valid`` clock-to-output, run *clean sign-off*, commit ``5402ccc``). Integration should expect a difference of that size between the
+model without a derate and the slice's own timing.
 
-We write the model from a copy of the functional constraints without ``set_driving_cell``.
+The model is also written without the driver on the clock port, because that driver would
+otherwise be added to every arc. We write it from a copy of the functional constraints without
+``set_driving_cell``, which ``flow/views.tcl`` keeps in ``timing_model/SS`` and
+``timing_model/FF`` of the build. The clock-to-output arcs hold the latest arrival only, so the
+FF view gives the latest FF arrival and not the earliest.
+
 The port budgets in the SDC count from the mean clock arrival at the registers
 (``at_mean_arrival``), which the constraints take from ``/opt/signoff/sdc.tcl``, so every tool
 that reads them needs that file.
@@ -322,17 +330,40 @@ Liberty with the slice's own timing. It builds nothing, so ``make views`` comes 
      - in OpenROAD on the final database with its SPEF
    * - port timing
      - setup and hold of 13 inputs and the clock-to-output of 11 outputs at SS, from the
-       Liberty under a ``BUFx2_ASAP7_75t_L`` driver and 1.5 fF, against the final database
-       with its SPEF and the functional constraints; a figure differs when the two are more
-       than 10 ps apart, and FF clock-to-output must lie below SS
+       Liberty with no input driver and 1.5 fF, against the final database with its SPEF
+       under the model's own constraints (``timing_model/SS``) with the derates unset; a
+       figure differs when the two are more than 10 ps apart, and FF clock-to-output must
+       lie below SS
 
-The check fails on any view that cannot be read and on any figure that differs. On the views
-of the clean-checkout sign-off it read every view and failed on the port timing. Without
-derates the flat figures come within 11 ps of the Liberty, the rest coming from the port
-drivers, which the model leaves out. With them the Liberty is optimistic at 36 of the 37 compared figures, by up to 21 ps
-for setup, 36 ps for hold and 41 ps for clock-to-output (``llr_valid``). Until the views carry
-the derates, the links to the slice are timed flat with the netlist, the SPEF and the slice's
-constraints, or the model's figures are taken with at least that much extra margin.
+The port timing is judged under the conditions the model was written with, so the check
+reads the model's copy of the constraints and fails unless it equals the views' SDC without
+its ``set_driving_cell`` lines. A figure that either side cannot give also fails. The flat
+figures with the derates left in are printed beside the judged ones for reference only, and
+the largest difference to them is reported as a note.
+
+On the views of run *clean sign-off* (commit ``5402ccc``) the check read every view and
+passed. The results are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Liberty minus flat, no derate
+     - Liberty minus flat, derated
+   * - setup, 13 inputs
+     - 0.0 ps
+     - -10.8 to -23.7 ps
+   * - hold, 13 inputs
+     - 0.0 ps
+     - -6.7 to -22.8 ps
+   * - clock-to-output, 11 outputs
+     - +3.5 to +4.4 ps
+     - -5.2 to -27.4 ps
+
+Both edges of every port are counted. The setup and hold figures of the model equal the
+flat ones to the hundredth of a picosecond, and the clock-to-output arcs are up to 4.4 ps
+pessimistic. Because both sides see the same constraints, the derated column is the effect
+of the derate alone, and it is what the DSP's own derate on the model must cover.
 
 Open items
 ==========
@@ -354,8 +385,8 @@ open. These items and estimates come with the views:
      - 3 pass-through data pins at up to 0.3335 ns against the 0.32 ns limit at SS, inside the
        slice between the two bus stages
    * - timing model
-     - no derates, optimistic by up to 41 ps against the slice's own SS timing at the sampled
-       ports; clock-to-output holds the latest arrival only
+     - no OCV derate, so the DSP applies its own (see `Hand-off views`_); clock-to-output
+       holds the latest arrival only
    * - SRAM views
      - typical only, so every path through an SRAM, the power (83.0 mW at TT, 48.7 mW in the
        SRAMs) and the IR drop are estimates

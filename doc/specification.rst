@@ -37,7 +37,15 @@ Parameters
 
 ``N`` was set from the first synthesis, which gave 61,510 cells at N = 8 and 65,697 at
 N = 16 against the planned 50,000 (see the run record of the trial synthesis). The smallest
-accepted value comes nearest. Throughput does not depend on N.
+accepted value comes nearest. Throughput does not depend on N. The corrected planned size is
+therefore about 61,400 cells at N = 8: the frozen RTL synthesized to 61,367 cells in the
+clean-checkout sign-off (run *clean sign-off*, commit ``5402ccc``). About 13,000 cells of each
+engine do not depend on N, so no accepted N reaches the first estimate. At RTL freeze the
+outline became a die of 118.908 x 190.080 um (22,601.9 um², height over width 1.5985) at 52%
+utilization, derived in the floorplan section below.
+
+The slice is hardened as one flat level without sub-blocks, so timing across a hierarchy has
+nothing to judge beyond the slice's own timing.
 
 Normal operation
 ================

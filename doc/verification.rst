@@ -272,7 +272,7 @@ Unit tests
 instance takes every window, last slot first, from equal metrics. The final instance takes the
 window two behind, one cycle later, with ``start_metric`` from the warm-up instance's
 ``window_metric``. The test compares both instances' absolute β for every valid symbol and the
-warm-up result at every window start with the model (4,678 values and 101 windows). The lane
+warm-up result at every window start with the model (5,046 values and 108 windows). The lane
 contains segment starts and bubbles at every window position and saturated correlations, so
 the metrics wrap many times.
 
@@ -409,11 +409,16 @@ value of 0, although the fresh copy still arrives before the scale of their firs
 loaded. It is caught by the start bound after a core reset, in ``restart`` and in
 ``reset_core``.
 
-Placed in its own instances, the unit test of ``msdd_backward`` fails on 22, 24, 30 and 110.
-It passes with mutant 0, which changes β only when bit 3 of β is set and cQ, from 4 to 7, is
-the largest branch metric, a step that ``backward.hex`` does not contain. It also passes with
-mutant 95. Mutants 4, 26 and 103 lie in the engine's wiring and mutant 12 in the forward unit,
-which no unit test includes.
+Placed in its own instances, the unit test of ``msdd_backward`` fails on 0, 22, 24, 30 and 110.
+Mutant 0 changes β only when bit 3 of β is set and cQ, from 4 to 7, is the largest branch
+metric. ``backward.hex`` now contains such steps for every carry of the six modulo compares
+that can decide a result, and its generator fails if one is missing. A sweep of 2,304
+stuck-at faults on the gates of the modulo compare, each placed once in the warm-up and once
+in the final instance, found 1,742 that can change a result, and the test catches all of them
+in both instances (1,637 and 1,632 with the earlier vectors). The sweep covered the compare's
+AND, XOR and carry terms only, not its difference adder or select logic. The test still
+passes with mutant 95. Mutants 4, 26 and 103 lie in the engine's wiring and mutant 12 in the
+forward unit, which no unit test includes.
 
 Design review coverage
 ======================

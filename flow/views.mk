@@ -32,9 +32,10 @@ $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# Each view read back in the tool that uses it, and the Liberty's port timing against the
-# slice's own at SS. It reads the views as they are and builds none, so run make views first.
-# VIEW_CHECK_DIR may point at any folder of views.
+# Each view read back in the tool that uses it, and the SS Liberty's port timing against the
+# slice's own under the constraints the model was written with. It reads the views and the
+# model's constraints as they are and builds none, so run make views first. VIEW_CHECK_DIR may
+# point at any folder of views.
 .PHONY: views_check
 
 VIEW_CHECK_DIR ?= $(VIEW_DIR)
@@ -49,4 +50,5 @@ views_check: $(LIBS)
 	  -rd layer_file=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd results=$(VIEW_CHECK_OUT)/gds.txt,views_check_gds)
 	$(call run_stage,VIEW_CHECK_STEP=netlist $(VIEW_CHECK_RUN),views_check_netlist)
 	$(call run_stage,VIEW_CHECK_STEP=flat $(VIEW_CHECK_RUN),views_check_flat)
+	$(call run_stage,VIEW_CHECK_STEP=model $(VIEW_CHECK_RUN),views_check_model)
 	$(call run_stage,VIEW_CHECK_STEP=table $(VIEW_CHECK_RUN),views_check)

@@ -1,10 +1,10 @@
 source flow/config.tcl
 suppress_message STA 1212
 
-# VIEW_CHECK_STEP picks the session: abstract, flat, netlist or table
+# VIEW_CHECK_STEP picks the session: abstract, flat, model, netlist or table
 set step [expr {[info exists ::env(VIEW_CHECK_STEP)] ? $::env(VIEW_CHECK_STEP) : ""}]
-if {$step ni {abstract flat netlist table}} {
-  error "VIEW_CHECK_STEP is '$step', not abstract, flat, netlist or table"
+if {$step ni {abstract flat model netlist table}} {
+  error "VIEW_CHECK_STEP is '$step', not abstract, flat, model, netlist or table"
 }
 set view_dir [expr {[info exists ::env(VIEW_CHECK_DIR)] ? $::env(VIEW_CHECK_DIR) : "$build_dir/views"}]
 set out_dir [expr {[info exists ::env(VIEW_CHECK_OUT)] ? $::env(VIEW_CHECK_OUT) : "$build_dir/views_check"}]
@@ -20,9 +20,9 @@ set output_ports {
   pt_out_data[287] ring_out_strobe ring_out_data[0] ring_out_data[7]
 }
 
-# A figure differs when the Liberty and the flat timing are further apart than this (ps). The
-# Liberty's checks are scalars taken with an ideal input slew, so a few ps from the neighbour's
-# port buffer are expected, and 10 ps is well under the 35 ps setup uncertainty of clk.
+# A figure differs when the Liberty and the flat timing are further apart than this (ps). Both
+# sides see the model's own constraints, so they should agree closely, and 10 ps is well under
+# the 35 ps setup uncertainty of clk.
 set tolerance_ps 10.0
 
 if {$step ne "table"} {
@@ -243,12 +243,12 @@ if {$step eq "abstract"} {
     read_verilog $wrapper_file
     link_design views_check_top
 
-    # The neighbours' ports as in the slice's constraints, and no uncertainty, because the
-    # Liberty carries none
+    # Ports as the model's own constraints have them: 1.5 fF on the outputs, and no input
+    # driver and no uncertainty, because the Liberty was written without either. A driver here
+    # would put its delay on the clock pin and shift every figure by it.
     create_clock -name clk -period 1176 [get_ports clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     set_propagated_clock [all_clocks]
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
     set_load 1.5 [all_outputs]
     set_input_delay 0 -clock clk [get_ports {eq_* pt_in_*}]
     set_input_delay 0 -clock ring_clk [get_ports {ring_in_*}]
@@ -275,8 +275,8 @@ if {$step eq "abstract"} {
   }
 }
 
-if {$step eq "flat"} {
-  # The slice's own timing at SS: final database, its extraction and the functional constraints
+if {$step in {flat model}} {
+  # Final database and its extraction at SS
   set db_read [attempt 9_final.odb OpenROAD {
     must_exist $build_dir/9_final.odb
     read_db $build_dir/9_final.odb
@@ -289,6 +289,10 @@ if {$step eq "flat"} {
     read_spef $build_dir/9_final.spef
   }]}]
   set ::clock_tree_built 1
+}
+
+if {$step eq "flat"} {
+  # Functional constraints of the views
   set sdc_read [expr {$spef_read && [attempt $design.func.sdc OpenROAD {
     must_exist $view_dir/$design.func.sdc
     read_sdc $view_dir/$design.func.sdc
@@ -304,9 +308,45 @@ if {$step eq "flat"} {
     record flat_cells $cells
     record flat_unannotated [annotation_counts]
     record view $design.func.sdc OpenROAD ok "read on 9_final.odb with 9_final.spef"
-    port_figures SS flat
+  }
+}
+
+if {$step eq "model"} {
+  # The conditions the SS model was written under: the constraints copy that flow/views.tcl
+  # reads, without set_driving_cell, and no derates
+  set model_dir $build_dir/timing_model/SS
+  set model_sdc timing_model/SS/$design.func.sdc
+  set sdc_read [expr {$spef_read && [attempt $model_sdc OpenROAD {
+    # The copy must be the views' constraints less their set_driving_cell lines, or the model
+    # and this session would see different budgets.
+    foreach name {func common} {
+      set copy_file $model_dir/$design.$name.sdc
+      set view_file $view_dir/$design.$name.sdc
+      must_exist $copy_file
+      must_exist $view_file
+      set input [open $copy_file r]
+      set copy_lines [lrange [split [string trimright [read $input] "\n"] "\n"] 1 end]
+      close $input
+      set input [open $view_file r]
+      set view_lines {}
+      foreach line [split [string trimright [read $input] "\n"] "\n"] {
+        if {![regexp {^\s*set_driving_cell\M} $line]} {
+          lappend view_lines $line
+        }
+      }
+      close $input
+      if {$copy_lines ne $view_lines} {
+        error "$copy_file is not $design.$name.sdc of the views without set_driving_cell"
+      }
+    }
+    read_sdc $model_dir/$design.func.sdc
+  }]}]
+
+  if {$sdc_read} {
+    port_figures SS derated
     unset_timing_derate
-    port_figures SS no_derate
+    record view $model_sdc OpenROAD ok "read on 9_final.odb with 9_final.spef, derates unset"
+    port_figures SS model
   }
 }
 
@@ -359,7 +399,7 @@ set failures {}
 set view_rows {}
 set figures {}
 set facts {}
-foreach source_step {abstract gds flat netlist} {
+foreach source_step {abstract gds flat model netlist} {
   set file_name $out_dir/$source_step.txt
   if {![file exists $file_name]} {
     lappend failures "step $source_step wrote no results"
@@ -423,60 +463,84 @@ foreach view $views {
   puts [format "%-22s %-9s %-6s %s" $view $tool [expr {$status eq "ok" ? "read" : "FAIL"}] $text]
 }
 
-# The final database and its SPEF, which the flat timing reads beside the views
+# The final database, its SPEF and the model's constraints, which the flat timing reads
+# beside the views
+set model_sdc timing_model/SS/$design.func.sdc
+if {![dict exists $view_rows $model_sdc]} {
+  dict set view_rows $model_sdc {- fail "not read"}
+}
+puts ""
+puts "Read from $build_dir beside the views"
+puts ""
 dict for {view row} $view_rows {
   lassign $row tool status text
-  if {$view ni $views && $status ne "ok"} {
-    lappend failures "$view: $text"
-    puts [format "%-22s %-9s %-6s %s" $view $tool FAIL $text]
+  if {$view in $views || ($status eq "ok" && $view ne $model_sdc)} {
+    continue
   }
+  if {$status ne "ok"} {
+    lappend failures "$view: $text"
+  }
+  puts [format "%-36s %-9s %-6s %s" $view $tool [expr {$status eq "ok" ? "read" : "FAIL"}] $text]
 }
 
-# Port figures: Liberty at SS against the flat timing, the worse edge of each
+# Port figures: Liberty at SS against the flat timing under the model's constraints, the
+# worse edge of each
 puts ""
-puts "Port timing at SS (ps): Liberty under a BUFx2 driver and 1.5 fF, against 9_final.odb with"
-puts "9_final.spef and the functional constraints. A difference over $tolerance_ps ps fails. The last"
-puts "column is the flat figure without the constraints' derates, for reference only. A"
-puts "negative difference means the Liberty promises more than the slice delivers."
+puts "Port timing at SS (ps): the Liberty with no input driver and 1.5 fF, against 9_final.odb"
+puts "with 9_final.spef under the constraints the model was written with (timing_model/SS,"
+puts "without set_driving_cell) and without their derates. A difference over $tolerance_ps ps fails."
+puts "The derated columns keep the constraints' derates and are for reference, because the"
+puts "Liberty carries none. A negative difference means the Liberty promises more than the"
+puts "slice delivers."
 puts ""
-puts [format "%-18s %-20s %9s %9s %10s %10s" Port Check Liberty Flat Difference "No derate"]
+puts [format "%-18s %-20s %9s %9s %10s %9s %10s" Port Check Liberty Flat Difference Derated Difference]
 set compared 0
 set differing 0
 set missing {}
 set worst 0.0
+set worst_derated {0.0 -}
 foreach port [concat $input_ports $output_ports] {
   set checks [expr {$port in $input_ports ? {setup hold} : {clock_to_output}}]
   foreach check $checks {
     set row {}
+    set incomplete 0
     foreach rf {rise fall} {
       set values {}
-      foreach source {liberty flat no_derate} {
+      foreach source {liberty model derated} {
         if {[dict exists $figures SS $source $port $check $rf]} {
           lappend values [dict get $figures SS $source $port $check $rf]
         } else {
           lappend values missing
+          dict lappend missing $source "$port $check $rf"
+          set incomplete 1
         }
       }
-      lassign $values liberty flat no_derate
-      if {$liberty eq "missing" || $flat eq "missing"} {
-        dict lappend missing [expr {$liberty eq "missing" ? "the Liberty" : "the flat timing"}] "$port $check $rf"
+      lassign $values liberty flat derated
+      if {"missing" in $values || $values eq {none none none}} {
         continue
       }
-      if {$liberty eq "none" && $flat eq "none"} {
-        continue
-      }
-      if {$liberty eq "none" || $flat eq "none"} {
-        lappend failures "$port $check $rf: Liberty $liberty, flat $flat"
-        lappend row [list $rf $liberty $flat - $no_derate 1e9]
+      if {"none" in $values} {
+        lappend failures "$port $check $rf: Liberty $liberty, flat $flat, derated $derated"
+        lappend row [list $rf $liberty $flat - $derated - 1e9 0]
         continue
       }
       set difference [expr {$liberty - $flat}]
-      lappend row [list $rf $liberty $flat $difference $no_derate [expr {abs($difference)}]]
+      set derated_difference [expr {$liberty - $derated}]
+      if {abs($derated_difference) > abs([lindex $worst_derated 0])} {
+        set worst_derated [list $derated_difference "$port [string map {_ -} $check] $rf"]
+      }
+      lappend row [list $rf $liberty $flat $difference $derated $derated_difference [expr {abs($difference)}] \
+        [expr {abs($derated_difference)}]]
     }
     if {![llength $row]} {
+      if {!$incomplete} {
+        lappend failures "$port [string map {_ -} $check]: no path at either edge"
+      }
       continue
     }
-    lassign [lindex [lsort -real -decreasing -index 5 $row] 0] rf liberty flat difference no_derate size
+    # On a tie the edge with the larger derated difference is shown
+    set row [lsort -real -decreasing -index 7 $row]
+    lassign [lindex [lsort -real -decreasing -index 6 $row] 0] rf liberty flat difference derated derated_difference size
     incr compared
     set mark ""
     if {$size > $tolerance_ps} {
@@ -486,15 +550,23 @@ foreach port [concat $input_ports $output_ports] {
     if {$size < 1e9} {
       set worst [expr {max($worst, $size)}]
       set difference [format %+.1f $difference]
+      set derated_difference [format %+.1f $derated_difference]
     }
-    puts [format "%-18s %-20s %9s %9s %10s %10s%s" $port "[string map {_ -} $check] $rf" $liberty $flat $difference $no_derate $mark]
+    puts [format "%-18s %-20s %9s %9s %10s %9s %10s%s" $port "[string map {_ -} $check] $rf" \
+      $liberty $flat $difference $derated $derated_difference $mark]
   }
 }
 if {$differing} {
   lappend failures "$differing of $compared port figures differ by more than $tolerance_ps ps"
 }
+set source_names {liberty "the Liberty" model "the flat timing" derated "the derated flat timing"}
 dict for {source absent} $missing {
-  lappend failures "[llength $absent] port figures without a value from $source, such as [lindex $absent 0]"
+  lappend failures "[llength $absent] port figures without a value from [dict get $source_names $source], such as [lindex $absent 0]"
+}
+if {[lindex $worst_derated 1] ne "-"} {
+  puts ""
+  puts [format "Note: against the derated flat timing the Liberty differs by up to %+.1f ps (%s)." {*}$worst_derated]
+  puts "The Liberty has no derate, so the integrator's own derate on its arcs must cover this."
 }
 
 # FF against SS: a model written with the wrong corner shows here

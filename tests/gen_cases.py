@@ -435,16 +435,139 @@ def backward_lines(rng, lanes_slots):
     return lines, len(records) // model.WINDOW
 
 
+# Compare pairs of the state update, in the order of its branch_step
+PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
+
+
+def pairwise_best(sums, flipped=None):
+    """Compare-select of the RTL: six modulo compares and a one-hot select, one compare flipped."""
+    not_less = [model.signed12(sums[i] - sums[j]) >= 0 for i, j in PAIRS]
+    if flipped is not None:
+        not_less[flipped] = not not_less[flipped]
+    n01, n02, n03, n12, n13, n23 = not_less
+    select = (n01 and n02 and n03, not n01 and n12 and n13, not n02 and not n12 and n23,
+              not n03 and not n13 and not n23)
+    best = 0
+    for chosen, value in zip(select, sums):
+        if chosen:
+            best |= value
+    return best
+
+
+def compare_goals(beta, metrics):
+    """Carry-save goals one backward step reaches.
+
+    With equal metrics b in all states, each compare adds b, ~b and the step s = lambda(i) -
+    lambda(j), so its carry vector at bit m is s[m] and its sum bit is ~s[m], and b only
+    decides which gate inputs toggle. A goal (pair, k, sign, m, b[m], s[m]) is reached when an
+    error of sign * 2^k in that compare's difference changes the unit's result, with m = k for
+    a sum bit and m = k - 1 for the carry into bit k.
+    """
+    sums = [model.wrap12(beta + metric) for metric in metrics]
+    best = pairwise_best(sums)
+    goals = set()
+    for pair, (i, j) in enumerate(PAIRS):
+        if pairwise_best(sums, pair) == best:
+            continue
+        step = model.wrap12(metrics[i] - metrics[j])
+        for k in range(12):
+            for sign in (1, -1):
+                if (model.signed12(step + sign * (1 << k)) >= 0) == (model.signed12(step) >= 0):
+                    continue
+                for m in (k, k - 1):
+                    if m >= 0:
+                        goals.add((pair, k, sign, m, (beta >> m) & 1, (step >> m) & 1))
+    return goals
+
+
+def backward_goals(records):
+    """Goals that both units reach at steps whose updated metrics the testbench compares.
+
+    The update at a window's first slot only reaches window_metric, which is compared for the
+    warm-up unit alone, so that step counts for neither.
+    """
+    warmup_trace = {}
+    for window in range(model.window_count(len(records))):
+        model.backward_over(records, window, model.EQUAL_METRICS, warmup_trace)
+    warmup = set()
+    final = set()
+    for symbol in records:
+        if symbol is None or symbol.segment_start or symbol.slot % model.WINDOW == 0:
+            continue
+        warmup |= compare_goals(warmup_trace[symbol.slot][0], symbol.metrics)
+        final |= compare_goals(symbol.beta[0], symbol.metrics)
+    return warmup & final
+
+
+def carry_value(rng):
+    scale = rng.choice([4, 12, 40, 128])
+    return max(-128, min(127, rng.randint(-scale, scale)))
+
+
+def carry_segment(rng):
+    # A longer reference of large symbols gives step sizes up to the correlation limit
+    reference = (rng.choice([127, -128, 64, 16]), rng.choice([0, 127, -128, 8]))
+    symbols = [reference] * (rng.randint(2, N) if rng.random() < 0.3 else 1)
+    for _ in range(rng.randint(2, 6)):
+        i = carry_value(rng)
+        q = -i if rng.random() < 0.3 else carry_value(rng)
+        if rng.random() < 0.3:
+            q += rng.randint(-2, 2)
+        symbols.append((i, max(-128, min(127, q))))
+    return symbols
+
+
+def carry_windows(rng, covered, attempts=4000):
+    """Short segments that reach compare goals the other parts miss, packed into windows.
+
+    Every window opens with a segment start and ends in bubbles, so both units run each
+    segment from equal metrics, as in the search.
+    """
+    chosen = []
+    for _ in range(attempts):
+        symbols = carry_segment(rng)
+        slots = [(i, q, k == 0) for k, (i, q) in enumerate(symbols)]
+        goals = backward_goals(model.run_lane(slots, N))
+        if goals - covered:
+            covered |= goals
+            chosen.append(slots)
+
+    windows = []
+    for slots in chosen:
+        if not windows or len(windows[-1]) + len(slots) > model.WINDOW:
+            windows.append([])
+        windows[-1] += slots
+    result = []
+    for window in windows:
+        result += window + [None] * (model.WINDOW - len(window))
+    return result, len(chosen)
+
+
 def write_backward(path, rng):
     bubbles_stream, _ = bubbles(random.Random(37))
     carrier_stream, _ = carrier(random.Random(23))
     parts = [model.lane_slots(bubbles_stream, 0), model.lane_slots(carrier_stream, 1)]
+    covered = backward_goals(model.run_lane(parts[0] + parts[1], N))
+    before = len(covered)
+
+    # Carry cases start on a window boundary
+    parts[-1] = parts[-1] + [None] * (-(len(parts[0]) + len(parts[1])) % model.WINDOW)
+    carry_part, segments = carry_windows(random.Random(59), covered)
+    parts.append(carry_part)
+
+    # Every carry that a step can set must decide a result, with b[m] low and high. Compares 02
+    # and 13 have even steps, so their bit 0 carry never toggles.
+    missing = [(PAIRS[pair], m, level) for pair in range(len(PAIRS)) for m in range(11)
+               for level in (0, 1)
+               if (pair, m + 1, -1, m, level, 1) not in covered and (m > 0 or pair not in (1, 4))]
+    assert not missing, missing
+
     lines, windows = backward_lines(rng, parts)
     with open(path, "w") as handle:
         handle.write(HEADER)
         handle.write(to_hex(len(lines), 32) + "\n")
         handle.writelines(line + "\n" for line in lines)
-    return windows
+    return windows, before, len(covered), segments
 
 
 def write_state_update(path, rng):
@@ -502,8 +625,10 @@ def main():
 
     write_scale_table(os.path.join(args.out, "scale_table.hex"), scale_entries(random.Random(43)))
 
-    windows = write_backward(os.path.join(args.out, "backward.hex"), random.Random(47))
-    print("backward: %d windows" % windows)
+    windows, before, after, segments = write_backward(os.path.join(args.out, "backward.hex"),
+                                                      random.Random(47))
+    print("backward: %d windows, %d compare goals, %d after %d carry segments"
+          % (windows, before, after, segments))
     write_state_update(os.path.join(args.out, "state_update.hex"), random.Random(53))
 
 

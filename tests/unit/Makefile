@@ -7,8 +7,10 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/tb/unit
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3
 
-UPDATE_RTL := $(ROOT)/rtl/msdd_state_update.v $(ROOT)/rtl/msdd_modulo_compare.v
-BACKWARD_RTL := $(ROOT)/rtl/msdd_backward.v $(UPDATE_RTL)
+# Point RTL_DIR and BUILD at a modified copy of the RTL to see the tests fail on it
+RTL_DIR := $(ROOT)/rtl
+UPDATE_RTL := $(RTL_DIR)/msdd_state_update.v $(RTL_DIR)/msdd_modulo_compare.v
+BACKWARD_RTL := $(RTL_DIR)/msdd_backward.v $(UPDATE_RTL)
 
 .PHONY: all backward state_update cases
 
