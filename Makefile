@@ -159,6 +159,8 @@ signoff: gds views
 	$(MAKE) --no-print-directory scan_shift slvt_share CHECKS_DB=$(BUILD_DIR)/9_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock_report CHECKS_DB=$(BUILD_DIR)/9_final.odb \
 	  CHECKS_SPEF_SS=$(BUILD_DIR)/9_final.spef CHECKS_SPEF_FF=$(BUILD_DIR)/9_final.spef || status=1; \
+	$(MAKE) --no-print-directory ir_check CHECKS_DB=$(BUILD_DIR)/9_final.odb \
+	  IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory check_faults || status=1; \
 	exit $$status
 

@@ -111,6 +111,9 @@ set repair_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* *_ASAP7_75t_R
 }
 
+# Clock tree: a sink farther than this from its leaf buffer (um, Manhattan) gets a repeater
+set clock_sink_reach 60.0
+
 # Routing
 set min_signal_layer M2
 set max_signal_layer M7

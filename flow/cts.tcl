@@ -140,6 +140,47 @@ foreach entry $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   lappend hung "[$inst getName]/$pin [$buffer getName] from [$parent getName], beside leaf [$leaf getName] ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] flops)"
 }
+# Sinks far from their leaf buffer get a repeater half way along the leaf wire. The tree
+# builder put the free-running valid flops of the two pass-through columns on leaves 82 and
+# 90 um away, and the clock slew of the stage 1 one reached 72 ps at TT against the limit of
+# 60. The SRAMs already have buffers of their own.
+set repeated {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm $driver] || ![is_repeater [$driver getInst]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_repeater [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $clock_sink_reach} {
+      lappend repeated [list $iterm $net $driver_x $driver_y $sink_x $sink_y $distance]
+    }
+  }
+}
+set reach_buffers 0
+foreach entry $repeated {
+  lassign $entry iterm leaf driver_x driver_y sink_x sink_y distance
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clkbuf_reach_$reach_buffers]
+  set net [odb::dbNet_create $block clknet_reach_$reach_buffers]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend hung [format "%s/%s %s on %s, %.1f um from the leaf buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$leaf getName] $distance]
+  incr reach_buffers
+}
 global_connect
 puts [join $hung \n]
 

@@ -214,3 +214,15 @@ column.
      - 0
      - 9,823.7 um² of cells, 56.3%
      - ``signoff_clean.rst``
+   * - macro grid and repeaters, global route
+     - ``1204cfa``
+     - global route; four M5 pairs over each SRAM, a repeater on every pass-through wire, 10%
+       slew margin in repair; detailed route stopped after its first pass to free memory for
+       the closing run
+     - +81.9
+     - 0
+     - +10.5
+     - 0
+     -
+     - 11,977 um² with macros, 56%
+     - ``power_grid.rst``

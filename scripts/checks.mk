@@ -1,4 +1,4 @@
-# Project checks beside signoff: scan shift, SLVT share and clock tree
+# Project checks beside signoff: scan shift, SLVT share, clock tree and static IR drop
 
 CHECKS_DB ?= build/flow/9_final.odb
 CHECKS_DIR ?= build/checks
@@ -16,7 +16,12 @@ CLOCK_SLEW_LIMIT_PS ?= 60
 CLOCK_SKEW_LIMIT_PS ?= 100
 CLOCK_LATENCY_LIMIT_PS ?= 500
 
-.PHONY: scan_shift slvt_share clock_report
+# Static IR drop, standing in while the sign-off tool's power and IR checks refuse the locked
+# SRAM power of zero. It takes the instance power that the sign-off run computed.
+IR_LIMIT_PCT ?= 3
+IR_POWER ?= build/signoff/msdd_slice/power/instances.tsv
+
+.PHONY: scan_shift slvt_share clock_report ir_check
 
 scan_shift:
 	@mkdir -p $(CHECKS_DIR)
@@ -44,6 +49,11 @@ clock_report:
 	done; \
 	exit $$status
 
+ir_check:
+	@mkdir -p $(CHECKS_DIR)/ir
+	CHECK_DB=$(CHECKS_DB) CHECK_POWER=$(IR_POWER) IR_LIMIT_PCT=$(IR_LIMIT_PCT) CHECKS_DIR=$(CHECKS_DIR)/ir \
+	  $(CHECKS_OPENROAD) scripts/ir_check.tcl 2>&1 | tee $(CHECKS_DIR)/ir_check.log | grep -v '^\[INFO'
+
 # Each check must fail on a copy of its input with one known fault, and for that fault's reason
 FAULTS_DIR ?= build/checks/faults
 FAULT_NETLIST ?= $(BUILD_DIR)/1_synth.v
@@ -52,9 +62,9 @@ FAULT_CTS_DB ?= $(BUILD_DIR)/6_cts.odb
 FAULT_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
 FAULT_CASES := tests/cases/checks
 
-.PHONY: check_faults check_floorplan_fault scan_shift_fault slvt_share_fault clock_report_fault check_backward_fault
+.PHONY: check_faults ir_check_fault check_floorplan_fault scan_shift_fault slvt_share_fault clock_report_fault check_backward_fault
 
-check_faults: check_floorplan_fault scan_shift_fault slvt_share_fault clock_report_fault check_backward_fault
+check_faults: check_floorplan_fault scan_shift_fault slvt_share_fault clock_report_fault check_backward_fault ir_check_fault
 
 check_floorplan_fault: $(FAULT_PLACE_DB)
 	@mkdir -p $(FAULTS_DIR)
@@ -93,3 +103,10 @@ check_backward_fault: $(FAULT_NETLIST)
 	sed -f $(FAULT_CASES)/dropped_beta_register.sed $< > $(FAULTS_DIR)/dropped_beta_register.v
 	! python3 scripts/check_backward_kept.py $(FAULTS_DIR)/dropped_beta_register.v | tee $(FAULTS_DIR)/check_backward.log
 	grep '^FAIL u_engine2.u_final: 47 of 48 beta register bits' $(FAULTS_DIR)/check_backward.log
+
+ir_check_fault:
+	@mkdir -p $(FAULTS_DIR)/ir
+	awk -f $(FAULT_CASES)/tripled_power.awk $(IR_POWER) > $(FAULTS_DIR)/tripled_power.tsv
+	! CHECK_DB=$(CHECKS_DB) CHECK_POWER=$(FAULTS_DIR)/tripled_power.tsv IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+	  CHECKS_DIR=$(FAULTS_DIR)/ir $(CHECKS_OPENROAD) scripts/ir_check.tcl 2>&1 | tee $(FAULTS_DIR)/ir_check.log
+	grep '^IR DROP FAIL: VDD .* above the limit' $(FAULTS_DIR)/ir_check.log
