@@ -179,7 +179,9 @@ to (the read-data capture flops for ``rclk``, the address and write-data launch 
 ``wclk``). The pin then sees the same arrival as those flops. Hung on the leaf itself, a pin
 could be 40 um from the leaf buffer, and its slew reached 90 ps at SS.
 
-A register more than 60 um from its leaf buffer gets a ``BUFx4`` half way along the leaf wire.
+A register more than 60 um from its leaf buffer gets a buffer of its own half way, a copy of
+the leaf buffer fed from the net above it, so that its arrival stays close to that of its
+leaf.
 The free-running valid flops of the two pass-through columns are the usual cases, since they
 sit alone at the die's edges. In the closing run the stage 1 one hung 90 um from its leaf
 buffer, and its clock slew reached 71.7 ps at TT.

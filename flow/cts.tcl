@@ -140,10 +140,12 @@ foreach entry $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   lappend hung "[$inst getName]/$pin [$buffer getName] from [$parent getName], beside leaf [$leaf getName] ([dict get $leaves $leaf] of [tcl::mathop::+ {*}[dict values $leaves]] flops)"
 }
-# Sinks far from their leaf buffer get a repeater half way along the leaf wire. The tree
-# builder put the free-running valid flops of the two pass-through columns on leaves 82 and
-# 90 um away, and the clock slew of the stage 1 one reached 72 ps at TT against the limit of
-# 60. The SRAMs already have buffers of their own.
+# A sink far from its leaf buffer gets a buffer of its own half way, a copy of the leaf buffer
+# fed from the net above it, so its arrival stays close to its leaf's. The tree builder put the
+# free-running valid flops of the two pass-through columns on leaves 82 and 90 um away, and the
+# clock slew of the stage 1 one reached 72 ps at TT against the limit of 60. A buffer on the
+# leaf wire itself cured the slew but made that flop 32 ps later, against 59 ps of port skew
+# allowed and 35 ps already used. The SRAMs already have buffers of their own.
 set repeated {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -168,17 +170,19 @@ foreach net [$block getNets] {
 set reach_buffers 0
 foreach entry $repeated {
   lassign $entry iterm leaf driver_x driver_y sink_x sink_y distance
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clkbuf_reach_$reach_buffers]
+  set leaf_buffer [[net_driver $leaf] getInst]
+  set parent [[lindex [repeater_pins $leaf_buffer] 0] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_reach_$reach_buffers]
   set net [odb::dbNet_create $block clknet_reach_$reach_buffers]
   $net setSigType CLOCK
   $iterm disconnect
-  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
   $buffer setPlacementStatus PLACED
-  lappend hung [format "%s/%s %s on %s, %.1f um from the leaf buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$buffer getName] [$leaf getName] $distance]
+  lappend hung [format "%s/%s %s from %s, %.1f um from the leaf buffer of %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$parent getName] $distance [$leaf getName]]
   incr reach_buffers
 }
 global_connect
