@@ -226,3 +226,15 @@ column.
      -
      - 11,977 um² with macros, 56%
      - ``power_grid.rst``
+   * - closing sign-off 1
+     - ``c3bc9ec``
+     - ``make signoff`` from a clean checkout, run through: FAIL on clock slew at TT (one pin,
+       71.7 ps), power and IR (the tool refuses the locked SRAM power of zero) and record;
+       mutants open; electrical, slack and 22 other checks pass; own IR check 2.08% / 1.80%
+     - +115.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,816.5 um² of cells, 56.3%
+     - ``signoff_closing.rst``

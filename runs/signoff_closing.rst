@@ -1,0 +1,132 @@
+==================
+Closing sign-off 1
+==================
+
+One ``make signoff`` from a fresh clone of commit ``c3bc9ec`` with an empty build folder, on 8
+threads (``signoff run`` on 4 jobs), run through without a restart or a pulled commit. It
+started at 18:07 and the own checks ended at 21:07, 2 h 59 min in all. It carried the macro power grid, the
+pass-through repeater column, the 10% slew margin in repair and the second ECO round (record
+*Power grid over the SRAMs*). The verdict was FAIL, so it is not the run that closes the slice.
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1560 s
+           fail slew/func/TT: 71.683 ps (at most 60), u_passthrough.stage1_valid_reg/CLK; 1 of 9034 pins over
+   ERROR power        0 of 1 items passed, 1029 s
+           error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+   ERROR ir           0 of 1 items passed, 1029 s
+   OPEN  mutants      1 of 2 items passed, 2232 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: power_mw
+   SIGNOFF FAIL msdd_slice (not signed off): 24 passed; failed: power, ir, clocks, record; open: mutants
+
+Every other check passed: setup and hold in both modes at SS, TT and FF, electrical with no
+slew, capacitance or fanout miss, equivalence, the RTL comparison, gate-level simulation,
+crossings, DRC, LVS, routing, grid, placement, coverage, the bench and the goals, the die
+area among them. The own checks passed except the clock report, which saw the same pin at
+76.6 ps (SS) and 69.5 ps (FF). Every own check failed on its planted fault.
+
+Stage times
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis to placement (six stages)
+     - 409
+   * - clock tree
+     - 344
+   * - global route
+     - 215
+   * - detailed route
+     - 3,679
+   * - extraction and ECO round 1 (hold repair of 10 nets, rerouted)
+     - 58 + 2,164
+   * - extraction and ECO round 2 (nothing to repair)
+     - 61 + 110
+   * - finish, GDS, views
+     - 364 + 31 + 149
+   * - ``signoff run`` (4 jobs)
+     - about 2,230
+   * - own checks and their faults
+     - about 960
+
+Round 1 of the ECO found setup +115.0 ps, hold +0.9 ps and no slew or capacitance miss on the
+first extraction, and repaired hold to its 5 ps margin. Round 2 extracted that result and found
+hold +7.2 ps, so it copied the database through.
+
+Diagnosis
+=========
+
+Clock slew. ``u_passthrough.stage1_valid_reg`` is the one free-running flop in the stage 1
+column at the west edge. The tree builder hung it on leaf ``clknet_4_8__leaf_clk_regs``, whose
+buffer and other six sinks sit 90 um away by the counters, and the single long wire gave the
+pin 71.7 ps at TT. Its twin in the stage 2 column hung 82 um from its leaf and passed. The
+fix (commit ``efacb8c``) gives a register more than 60 um from its leaf buffer a copy of the
+leaf buffer half way, fed from the net above the leaf. A first version that put a ``BUFx4`` on
+the leaf wire itself made the flop 32 ps later, which the port skew limit (58.8 ps, 35.5 ps
+used by this flop) could not take, so it was replaced before any run. On the placement of the
+tree stage at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_passthrough.stage1_valid_reg/CLK`` at SS
+     - Slew (ps)
+     - Arrival (ps)
+   * - leaf wire of 90 um (this run)
+     - 67.7
+     - 397.0
+   * - ``BUFx4`` on the leaf wire
+     - 45.3
+     - 429.3
+   * - own buffer from the net above the leaf
+     - 30.3
+     - 390.1
+
+Power and IR drop. The specification's limits now set the SRAM power added on top of the
+Liberty to 0.0 mW, and the sign-off tool refuses that value, so neither check ran to a verdict
+(the power itself was computed first: 71.0 mW at TT, 4.57 to 4.60 mW per SRAM). Both stand in
+``signoff/pending`` as ``tool:`` rows. The project's ``make ir_check`` stands in for the IR
+check (static analysis with the M9 pins as sources and the instance power of this run): 2.08%
+on VDD and 1.80% on VSS, worst at ``u_engine3.u_corr_ram``, against 4.32% and 3.76% in the
+clean sign-off of ``5402ccc``. These rest on the typical-only SRAM views and are estimates.
+
+Record. ``runs/signoff.csv`` holds ``power_mw`` from the last record, which this run could not
+measure. That is also a ``tool:`` row now.
+
+Mutants. 22 of 30 over all modules and 16 of 20 in control. The seven output-equivalent
+survivors stand in the ``tool:`` row with their arguments.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Clean sign-off (``5402ccc``)
+     - Closing sign-off 1 (``c3bc9ec``)
+   * - setup at SS, functional
+     - +129.4 ps
+     - +115.0 ps
+   * - hold at FF
+     - +5.8 ps
+     - +7.2 ps
+   * - worst data slew at SS
+     - 0.3335 ns (3 pins over 0.32)
+     - 0.2712 ns (none over)
+   * - static IR drop, VDD / VSS
+     - 4.32% / 3.76% (sign-off, 6.1 mW per SRAM)
+     - 2.08% / 1.80% (own check, 4.6 mW per SRAM, estimate)
+   * - clock slew at TT
+     - 47.5 ps
+     - 71.7 ps (one pin)
+   * - cell area, utilization
+     - 9,823.7 um², 56.3%
+     - 9,816.5 um², 56.3%
+   * - mutants over all modules, control
+     - 22 of 30, 15 of 20
+     - 22 of 30, 16 of 20
+
+Closing sign-off 2, from a fresh clone of ``efacb8c``, was started at 21:11 on the same
+settings. Its result is not part of this record.
