@@ -187,11 +187,12 @@ is one flat level, the whole 3% belongs to it and there is no inner level to sha
 and the DSP's grid must bring the supply to the M9 pins within what is left of the chip's own
 budget.
 
-The slice draws an estimated 83.0 mW at TT on the workload, 48.7 mW of it in the SRAMs, so
-about 119 mA per rail at 0.7 V. The clean-checkout sign-off found a static drop of 4.32% on
-``VDD`` and 3.76% on ``VSS``, worst at the SRAMs, so the slice does not yet fit its share (see
-`Open items`_). Both drop figures and the power are estimates, because the SRAMs have a typical
-Liberty view only.
+The slice draws an estimated 71.0 mW at TT on the workload, 36.7 mW of it in the SRAMs, so
+about 101 mA per rail at 0.7 V (closing sign-off 1, commit ``c3bc9ec``). On that layout the
+project's IR check found a static drop of 2.08% on ``VDD`` and 1.80% on ``VSS``, worst at the
+correlation RAM of lane 3, so the slice fits its share with about 6 mV to spare. Both drop
+figures and the power are estimates, because the SRAMs have a typical Liberty view only, and
+the sign-off tool's own IR check did not run (see `Open items`_).
 
 The ring
 ========
@@ -289,7 +290,8 @@ derate to the model's arcs as it does to every other cell. For reference, the sl
 sign-off derates cells and wires by 5% early and late at both SS and FF, and the SRAM macros
 by 10% instead, because their views are typical only. Against the slice's timing at SS under
 the model's constraints with the derates left in, the Liberty is optimistic by up to 27.4 ps
-(``llr_valid`` clock-to-output, run *clean sign-off*, commit ``5402ccc``). Integration should expect a difference of that size between the
+(``llr_valid`` clock-to-output, run *clean sign-off*, commit ``5402ccc``) and 25.8 ps on the
+views of closing sign-off 1 (commit ``c3bc9ec``). Integration should expect a difference of that size between the
 model without a derate and the slice's own timing.
 
 The model is also written without the driver on the clock port, because that driver would
@@ -342,7 +344,8 @@ figures with the derates left in are printed beside the judged ones for referenc
 the largest difference to them is reported as a note.
 
 On the views of run *clean sign-off* (commit ``5402ccc``) the check read every view and
-passed. The results are:
+passed, and it passed again on those of closing sign-off 1 (worst 4.4 ps, run record *Hand-off
+views read back*). The results of the first are:
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +371,10 @@ of the derate alone, and it is what the DSP's own derate on the model must cover
 Open items
 ==========
 
-The slice is not signed off. The clean-checkout sign-off passed 25 checks and failed on
-three pin slews and on its missing record row, and the static IR drop and the mutants are
-open. These items and estimates come with the views:
+The slice is not signed off. Closing sign-off 1 (commit ``c3bc9ec``) passed 24 checks and
+failed on one clock pin's slew at TT, on the power and IR checks, which refuse the locked SRAM
+power of zero, and on its record. The mutants are open. These items and estimates come with
+the views:
 
 .. list-table::
    :header-rows: 1
@@ -379,16 +383,17 @@ open. These items and estimates come with the views:
    * - Item
      - State
    * - static IR drop
-     - 4.32% on ``VDD`` and 3.76% on ``VSS`` against the 3% share, at the SRAMs (estimate). A
-       grid with fine M5 straps over each SRAM is the planned fix.
-   * - slew
-     - 3 pass-through data pins at up to 0.3335 ns against the 0.32 ns limit at SS, inside the
-       slice between the two bus stages
+     - 2.08% on ``VDD`` and 1.80% on ``VSS`` against the 3% share from the project's check
+       (estimate); the sign-off tool's check did not run
+   * - clock slew
+     - ``u_passthrough.stage1_valid_reg/CLK`` at 71.7 ps against 60 ps at TT in closing
+       sign-off 1; the tree now gives such far sinks a buffer of their own, and the run that
+       shows it has not been recorded
    * - timing model
      - no OCV derate, so the DSP applies its own (see `Hand-off views`_); clock-to-output
        holds the latest arrival only
    * - SRAM views
-     - typical only, so every path through an SRAM, the power (83.0 mW at TT, 48.7 mW in the
+     - typical only, so every path through an SRAM, the power (71.0 mW at TT, 36.7 mW in the
        SRAMs) and the IR drop are estimates
    * - SRAM layout
      - the eight SRAMs are empty cells in the GDS, and the tape-out merge must supply them
@@ -401,5 +406,6 @@ open. These items and estimates come with the views:
      - at least 600 symbols at the 2% overlap, an assumption about the equalizer that the
        slice does not check
    * - mutants
-     - 22 of 30 caught over all modules (bar 85%), 15 of 20 in control; the survivors reach
-       no port
+     - 22 of 30 caught over all modules (bar 85%), 16 of 20 in control; seven survivors are
+       output-equivalent and left undecided by the tool's proof, and one needs 2^28 saturated
+       LLRs
