@@ -114,8 +114,8 @@ inputs changed. Every stage runs on `THREADS` threads (default 8). From a clean 
 `make signoff` took 2 h 59 min on this 15-core machine in closing sign-off 1: 2 h 6 min for
 the flow to GDS and views on 8 threads (detailed route 61 min, the first ECO round 36 min),
 37 min for `signoff run` on 4 jobs, and 16 min for the own checks
-(`runs/signoff_closing.rst`). `make ci` took 18 min 15 s on a clean checkout of `c3bc9ec`
-with an empty HOME and 4 threads, beside that run. `.ci/run` calls it.
+(`runs/signoff_closing.rst`). `make ci` took 16 min 38 s on a clean checkout of `a46bad5`
+with an empty HOME and 4 threads, beside a routing run. `.ci/run` calls it.
 
 ## Layout of the repository
 
