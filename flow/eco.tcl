@@ -150,7 +150,28 @@ foreach name [dict keys $touched] {
 utl::report "nets touched: [dict size $touched], wires removed: $rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
+
+# The router can stop on a pin left without an access point (DRT-1231) on a net that the
+# repair did not touch, beside a cell that it placed. That net is routed again as well, and the
+# route is run again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set code [catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1} result]
+  set route_log [utl::teeStringEnd]
+  if {!$code} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    error $result
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  utl::report "route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] is routed again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 elapsed "detailed route"
 
 set drc_count 0
