@@ -238,3 +238,14 @@ column.
      - 0
      - 9,816.5 um² of cells, 56.3%
      - ``signoff_closing.rst``
+   * - closing sign-off 2
+     - ``efacb8c``
+     - ``make signoff`` from a clean checkout: stopped in the first ECO round on DRT-1231 (a
+       pin without access point on an untouched net) after a clean detailed route
+     - +147.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - ``signoff_closing.rst``

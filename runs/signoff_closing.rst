@@ -1,4 +1,7 @@
-==================
+================
+Closing sign-off
+================
+
 Closing sign-off 1
 ==================
 
@@ -128,5 +131,26 @@ survivors stand in the ``tool:`` row with their arguments.
      - 22 of 30, 15 of 20
      - 22 of 30, 16 of 20
 
-Closing sign-off 2, from a fresh clone of ``efacb8c``, was started at 21:11 on the same
-settings. Its result is not part of this record.
+Closing sign-off 2
+==================
+
+A fresh clone of ``efacb8c`` with an empty build folder, started at 21:11 on the same
+settings. The clock tree gave both pass-through valid flops their own buffers (84.9 and
+90.3 um from their leaf buffers), global route ended with setup +99.7 ps, hold +10.0 ps and
+no overflow, and detailed route with 0 violations in 3,175 s. The first ECO round found setup
++147.2 ps, hold +5.2 ps and four slew misses on the fresh extraction (worst ``_088061_/A`` at
+338.4 ps against 320, none on the pass-through bus), repaired them, and then stopped in its
+detailed route:
+
+.. code-block:: text
+
+   before 8_eco_1: setup 1.47207468437216e-10 hold 5.245234802053744e-12 slew 4 capacitance 0
+   nets touched: 17, wires removed: 9
+   [ERROR DRT-1231] Pin u_passthrough.stage2_data\[192\]_reg/SE does not have access point
+   Error: eco.tcl, 153 DRT-1231
+
+The pin's net (the scan enable tree) was not among the 17 that the repair touched. The ECO
+now catches DRT-1231, removes the wires of the named pin's net as well and routes again, three
+times at most (commit ``bfb25b7``). The run was restarted from the ECO at 22:59 with that
+commit pulled in, so it no longer counts as an uninterrupted run, and its result is not part
+of this record.

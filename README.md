@@ -21,8 +21,9 @@ The design is **not signed off**. Closing sign-off 1, one uninterrupted `make si
 clean checkout of commit `c3bc9ec` (flow, RTL of `51da086`), passed 24 sign-off checks and
 gave SIGNOFF FAIL: one clock pin over the clock slew limit at TT, the power and IR checks
 stopped by the tool's refusal of the locked SRAM power of zero, and the record. Mutants are
-open on a `tool:` row (`runs/signoff_closing.rst`). The clock fix is in commit `efacb8c`, and
-closing sign-off 2 runs on it. Figures that rest on the typical-only SRAM views (paths through
+open on a `tool:` row (`runs/signoff_closing.rst`). The clock fix is in commit `efacb8c`.
+Closing sign-off 2, from a clean checkout of that commit, routed clean and then stopped in the
+ECO on a pin without an access point, which the ECO of commit `bfb25b7` now handles. Figures that rest on the typical-only SRAM views (paths through
 an SRAM, power, IR drop) are estimates.
 
 The figures below come from closing sign-off 1 unless a row names another run.
@@ -72,7 +73,8 @@ fail on a planted fault (`make check_faults`).
 Open, each in `signoff/pending` with its figure where the tool is the cause:
 
 - Clock slew at TT on one pin in closing sign-off 1. Commit `efacb8c` gives far sinks a buffer
-  of their own; closing sign-off 2 from a clean checkout of it has not been recorded yet.
+  of their own. The run that shows it at sign-off is still to come: closing sign-off 2 stopped
+  in the ECO (DRT-1231), and the next uninterrupted clean-checkout run is the one that counts.
 - Power and IR drop (`tool:`): the sign-off tool refuses the locked SRAM power of 0.0 mW, which
   the specification's limits set because the SRAM Liberty already gives each SRAM 4.6 mW.
   `make ir_check`, the project's static IR analysis with the M9 pins as sources, stands in and
