@@ -152,5 +152,10 @@ detailed route:
 The pin's net (the scan enable tree) was not among the 17 that the repair touched. The ECO
 now catches DRT-1231, removes the wires of the named pin's net as well and routes again, three
 times at most (commit ``bfb25b7``). The run was restarted from the ECO at 22:59 with that
-commit pulled in, so it no longer counts as an uninterrupted run, and its result is not part
-of this record.
+commit pulled in, so it no longer counts as an uninterrupted run. Its first route attempt
+stopped on the same pin after about 30 minutes, the retry removed the wires of that pin's net
+(``net800``) and routed again, and the second attempt got past pin access. That attempt was
+then routing far more than the one net (10,569 violations at 40% after 7.5 minutes), so the
+retry of ``bfb25b7`` is not shown to work, and the run had not ended when this record was
+written. A retry that rebuilds the pin access of the named cell only, or legalizes the repair's
+cells away from it, is the next thing to try.

@@ -23,7 +23,8 @@ gave SIGNOFF FAIL: one clock pin over the clock slew limit at TT, the power and 
 stopped by the tool's refusal of the locked SRAM power of zero, and the record. Mutants are
 open on a `tool:` row (`runs/signoff_closing.rst`). The clock fix is in commit `efacb8c`.
 Closing sign-off 2, from a clean checkout of that commit, routed clean and then stopped in the
-ECO on a pin without an access point, which the ECO of commit `bfb25b7` now handles. Figures that rest on the typical-only SRAM views (paths through
+ECO on a pin without an access point. The retry of commit `bfb25b7` got past that pin in a
+restarted run, which does not count, but was routing far more than one net when last seen. Figures that rest on the typical-only SRAM views (paths through
 an SRAM, power, IR drop) are estimates.
 
 The figures below come from closing sign-off 1 unless a row names another run.
