@@ -26,12 +26,30 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/7_groute.odb
 # Each round copies the database through when the extracted timing needs nothing. The second
 # round extracts the first one's result, since the wires that the first one routed were never
 # extracted before.
+# A round whose detailed route stops on DRT-1231 is started again in a fresh session, three
+# attempts at most (flow/eco.tcl says what each attempt routes).
+define eco_round
+	@mkdir -p $(LOG_DIR)
+	@rm -f $(LOG_DIR)/$(2)_attempt_*.log
+	@start=$$(date +%s); \
+	for attempt in 1 2 3; do \
+	  ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_ATTEMPT=$$attempt $(OPENROAD_RUN) flow/eco.tcl 2>&1 | \
+	    tee $(LOG_DIR)/$(2)_attempt_$$attempt.log; status=$$?; \
+	  test $$status -eq 0 && break; \
+	  grep -q 'DRT-1231' $(LOG_DIR)/$(2)_attempt_$$attempt.log || break; \
+	done; \
+	cat $(LOG_DIR)/$(2)_attempt_*.log > $(LOG_DIR)/$(2).log; \
+	echo $$(( $$(date +%s) - start )) > $(LOG_DIR)/$(2).seconds; \
+	exit $$status
+	@echo "$(2): $$(cat $(LOG_DIR)/$(2).seconds) s"
+endef
+
 eco: $(BUILD_DIR)/8_eco.odb
 $(BUILD_DIR)/8_eco.odb: flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON) $(BUILD_DIR)/8_route.odb
 	$(call run_stage,EXTRACT_DB=8_route $(OPENROAD_RUN) flow/extract.tcl,8_extract)
-	$(call run_stage,ECO_INPUT=8_route ECO_OUTPUT=8_eco_1 $(OPENROAD_RUN) flow/eco.tcl,8_eco_1)
+	$(call eco_round,8_route,8_eco_1)
 	$(call run_stage,EXTRACT_DB=8_eco_1 $(OPENROAD_RUN) flow/extract.tcl,8_extract_2)
-	$(call run_stage,ECO_INPUT=8_eco_1 ECO_OUTPUT=8_eco $(OPENROAD_RUN) flow/eco.tcl,8_eco)
+	$(call eco_round,8_eco_1,8_eco)
 
 # Fill, final checks, netlist and DEF
 finish: $(BUILD_DIR)/9_final.odb

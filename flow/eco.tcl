@@ -139,6 +139,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A route that stopped on a pin without access point (DRT-1231) is run again in a fresh
+# session, since a second detailed_route in the session that failed starts from a damaged state
+# and reports thousands of violations. The second attempt also routes the nets named by the
+# first again, the third every signal net along its stored guides.
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set reroute_file $report_dir/${output}_reroute.txt
+if {$attempt == 1} {
+  file delete $reroute_file
+} elseif {[file exists $reroute_file]} {
+  set handle [open $reroute_file r]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set touched $name 1
+  }
+  close $handle
+}
+if {$attempt >= 3} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -147,30 +170,22 @@ foreach name [dict keys $touched] {
     incr rerouted
   }
 }
-utl::report "nets touched: [dict size $touched], wires removed: $rerouted"
+utl::report "route attempt $attempt, nets touched: [dict size $touched], wires removed: $rerouted"
 
 global_route -end_incremental
 
-# The router can stop on a pin left without an access point (DRT-1231) on a net that the
-# repair did not touch, beside a cell that it placed. That net is routed again as well, and the
-# route is run again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set code [catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1} result]
-  set route_log [utl::teeStringEnd]
-  if {!$code} {
-    break
+utl::teeStringBegin
+set code [catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1} result]
+set route_log [utl::teeStringEnd]
+if {$code} {
+  if {[regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set handle [open $reroute_file a]
+    puts $handle [$net getName]
+    close $handle
+    utl::report "route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName]"
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
-    error $result
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  utl::report "route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] is routed again"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
+  error $result
 }
 elapsed "detailed route"
 
