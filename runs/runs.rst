@@ -249,3 +249,14 @@ column.
      - 0
      -
      - ``signoff_closing.rst``
+   * - ECO retry on the routed database of closing sign-off 2
+     - ``42151bc``
+     - first ECO round: DRT-1231 in attempt 1, 0 violations in attempt 2 (fresh session);
+       stopped at the start of the second round's route, does not count
+     - +146.0
+     - 0
+     - +4.2 (the ECO's own extraction)
+     -
+     - 0
+     -
+     - ``signoff_closing.rst``

@@ -149,13 +149,60 @@ detailed route:
    [ERROR DRT-1231] Pin u_passthrough.stage2_data\[192\]_reg/SE does not have access point
    Error: eco.tcl, 153 DRT-1231
 
-The pin's net (the scan enable tree) was not among the 17 that the repair touched. The ECO
-now catches DRT-1231, removes the wires of the named pin's net as well and routes again, three
-times at most (commit ``bfb25b7``). The run was restarted from the ECO at 22:59 with that
-commit pulled in, so it no longer counts as an uninterrupted run. Its first route attempt
-stopped on the same pin after about 30 minutes, the retry removed the wires of that pin's net
-(``net800``) and routed again, and the second attempt got past pin access. That attempt was
-then routing far more than the one net (10,569 violations at 40% after 7.5 minutes), so the
-retry of ``bfb25b7`` is not shown to work, and the run had not ended when this record was
-written. A retry that rebuilds the pin access of the named cell only, or legalizes the repair's
-cells away from it, is the next thing to try.
+The pin's net (the scan enable tree) was not among the 17 that the repair touched, and no
+cell that the repair placed stands within 2 um of the flop. Pin access itself found an access
+point for every pin (``#stdCellPinNoAp = 0``), and the stop came in the third iteration of the
+search and repair, when that region was ripped up.
+
+The first answer (commit ``bfb25b7``) caught DRT-1231 inside the same session, removed the
+wires of the named pin's net and called ``detailed_route`` again. The run was restarted from
+the ECO at 22:59 with that commit pulled in, so it no longer counts as an uninterrupted run.
+The retry started from a damaged state: its first iteration left 14,489 violations where the
+first attempt's had left 218, and 10,569 remained at 40% of the next one, so the run was
+stopped.
+
+Retry in a fresh session
+========================
+
+Commit ``42151bc`` makes the round a loop in make: a route that stops on DRT-1231 writes the
+pin's net to ``reports/<round>_reroute.txt`` and exits, and the round starts again as a new
+OpenROAD session. The repair is repeated exactly, and the second attempt removes the wires of
+the named nets as well. A third attempt would remove every signal wire and route along the
+stored guides. It was tried on the routed database of closing sign-off 2 (``make eco`` on the
+same build folder, 8 threads), which does not count as a sign-off run.
+
+.. code-block:: text
+
+   route attempt 1, nets touched: 17, wires removed: 9
+   [ERROR DRT-1231] Pin u_passthrough.stage2_data\[192\]_reg/SE does not have access point
+   route attempt 1 stopped at u_passthrough.stage2_data\[192\]_reg/SE, net net800
+   route attempt 2, nets touched: 18, wires removed: 10
+   [INFO DRT-0199]   Number of violations = 251.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: detailed route done at 2163 s
+
+.. list-table:: First ECO round on the routed database of closing sign-off 2
+   :header-rows: 1
+
+   * - Attempt
+     - Violations after iterations 0, 1, 2
+     - Result
+     - Time
+   * - retry in the same session (``bfb25b7``), attempt 2
+     - 14,489, then 10,569 at 40%
+     - stopped
+     -
+   * - attempt 1 (``42151bc``)
+     - 218, 93, stop in iteration 2
+     - DRT-1231
+     - 32 min
+   * - attempt 2 (``42151bc``), fresh session
+     - 251, 99, 97
+     - 0 violations
+     - 36 min
+
+The second round then found setup +146.0 ps, hold +4.2 ps and no slew or capacitance miss on
+the extraction of the first round's result, and started to repair hold to its 5 ps margin (two
+endpoints). It was stopped there, so that its detailed route would not run beside the route
+of the counting run started in the meantime. The same round comes again in closing sign-off 3.
