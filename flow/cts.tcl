@@ -71,7 +71,7 @@ proc data_flops {iterm} {
       lappend flops $inst
     }
   }
-  return [lsort -unique $flops]
+  return [sort_by_name $flops]
 }
 
 # Gate or port at the top of a clock net, above the tree's buffers

@@ -293,7 +293,7 @@ foreach stage {stage1 stage2} x0 [list $core_x0 [expr {$core_x1 - $stage_width}]
   if {[llength $flops] < 289} {
     error "found [llength $flops] flops of pass-through $stage, expected at least 289"
   }
-  set members $flops
+  set members [sort_by_name $flops]
   foreach gate [insts_matching $block "u_passthrough.*"] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
@@ -323,7 +323,7 @@ foreach stage {stage1 stage2} x0 [list $core_x0 [expr {$core_x1 - $stage_width}]
 set stage1_flops [lsort [dict get $bus_flops stage1]]
 set repeater_master [$db findMaster $pass_repeater_cell]
 set repeaters {}
-foreach flop [lsort -unique [dict get $bus_flops stage2]] {
+foreach flop [sort_by_name [dict get $bus_flops stage2]] {
   set data [$flop findITerm D]
   set net [$data getNet]
   set driver [net_driver $net]

@@ -124,6 +124,15 @@ proc port_flops {bterm} {
   return $flops
 }
 
+# Instances in name order. Their handles sort by memory address, which differs from run to
+# run, so anything created in handle order would get other names and places in every run.
+proc compare_names {first second} {
+  return [string compare [$first getName] [$second getName]]
+}
+proc sort_by_name {insts} {
+  return [lsort -unique -command compare_names $insts]
+}
+
 proc insts_matching {block pattern} {
   set found {}
   foreach inst [$block getInsts] {
