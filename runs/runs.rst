@@ -260,3 +260,15 @@ column.
      - 0
      -
      - ``signoff_closing.rst``
+   * - closing sign-off 3
+     - ``42151bc``
+     - ``make signoff`` from a clean checkout, stopped in detailed route: placement differed
+       from closing sign-off 2 on the same synthesis netlist (repeaters created in handle
+       order)
+     - +77.1 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     - ``signoff_closing.rst``

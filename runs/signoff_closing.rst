@@ -205,4 +205,25 @@ same build folder, 8 threads), which does not count as a sign-off run.
 The second round then found setup +146.0 ps, hold +4.2 ps and no slew or capacitance miss on
 the extraction of the first round's result, and started to repair hold to its 5 ps margin (two
 endpoints). It was stopped there, so that its detailed route would not run beside the route
-of the counting run started in the meantime. The same round comes again in closing sign-off 3.
+of closing sign-off 3, started in the meantime.
+
+Closing sign-off 3 (stopped)
+============================
+
+A fresh clone of ``42151bc`` with an empty build folder, started at 01:35 on 8 threads. Its
+synthesis netlist was identical to that of closing sign-off 2, but its placement was not, and
+global route ended with setup +77.1 ps where closing sign-off 2 had +99.7 ps:
+
+.. code-block:: text
+
+   closing sign-off 2   u_counters.saturation_count[31]_reg/D  1448.80 1349.07   99.73 (MET)
+   closing sign-off 3   u_counters.saturation_count[31]_reg/D  1449.69 1372.60   77.09 (MET)
+
+The DEF of the two floorplans differed in 1,443 lines, all in the nets of the pass-through
+repeaters. The floorplan script numbered the repeaters in the order of the stage 2 flops'
+handles, which sort by memory address, so every run wired ``u_passthrough.repeater_N`` to
+another flop and created the cells in another order. The region members were listed in the
+same order, and the clock tree stage chose among leaves with equal flop counts by it. Commit
+``bef6b9a`` sorts those instances by name. A run of the same commit must give the same layout,
+since the views of a release have to be rebuilt from it, so this run was stopped in detailed
+route at 02:00 and closing sign-off 4 was started from ``bef6b9a``.
