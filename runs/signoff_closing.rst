@@ -226,4 +226,6 @@ another flop and created the cells in another order. The region members were lis
 same order, and the clock tree stage chose among leaves with equal flop counts by it. Commit
 ``bef6b9a`` sorts those instances by name. A run of the same commit must give the same layout,
 since the views of a release have to be rebuilt from it, so this run was stopped in detailed
-route at 02:00 and closing sign-off 4 was started from ``bef6b9a``.
+route at 02:00 and closing sign-off 4 was started from ``bef6b9a``. A second clean build of ``bef6b9a``
+on 8 threads, beside it, gave the same floorplan and placement DEF and the same clock tree and
+global route reports (setup +69.2 ps, hold +10.5 ps, no overflow).
