@@ -100,9 +100,61 @@ foreach inst [$block getInsts] {
 # extraction left four pass-through data pins up to 13% over the slew limit after a repair to
 # the limit itself.
 global_route -start_incremental
+
+# Nets that miss the slew limit by the margin on the extraction get a buffer at their driver
+# first. The repair below sees estimated parasitics only, so a net that the detailed router
+# took on a detour looks short to it. In closing sign-off 4 such a net ran 24 um between its
+# pins with 16.7 fF of wire, and two repair rounds left it at 331 ps against 320.
+set slew_margin 10
+set slew_buffer_cell BUFx4_ASAP7_75t_L
+set worst_slew [capture {report_check_types -max_slew}]
+if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $worst_slew -> slew_limit]} {
+  error "no slew limit found in the report"
+}
+set_max_transition [expr {$slew_limit * (100 - $slew_margin) / 100.0}] [current_design]
+set near_misses [capture {report_check_types -max_slew -violators}]
+set_max_transition $slew_limit [current_design]
+set slew_nets {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $near_misses] {
+  if {[string first / $pin_name] < 0} {
+    set net [[$block findBTerm $pin_name] getNet]
+  } else {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} {
+      error "pin $pin_name of the slew report not found"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne "" && ![string match *dbBTerm $driver] && [lsearch -exact $slew_nets [$net getName]] < 0} {
+    lappend slew_nets [$net getName]
+  }
+}
+set slew_buffers {}
+foreach name $slew_nets {
+  set net [$block findNet $name]
+  set driver_inst [[net_driver $net] getInst]
+  lassign [$driver_inst getLocation] x y
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell $slew_buffer_cell \
+    -location $location -buffer_name eco_slew_buffer_ -net_name eco_slew_net_]]
+  lappend slew_buffers [$buffer getName]
+  utl::report "slew buffer [$buffer getName] on $name, driven by [$driver_inst getName]"
+}
+if {[llength $slew_buffers]} {
+  set_dont_touch [get_cells $slew_buffers]
+}
+
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $slew_buffers]} {
+  unset_dont_touch [get_cells $slew_buffers]
+}
 # The repair may remove buffers, so cells are found again by name
 foreach name $locked {
   set inst [$block findInst $name]
