@@ -191,6 +191,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A repair that changed nothing needs no route
+if {![dict size $touched]} {
+  utl::report "the repair in $output changed no net"
+  write_db $build_dir/$output.odb
+  exit
+}
+
 # A route that stopped on a pin without access point (DRT-1231) is run again in a fresh
 # session, since a second detailed_route in the session that failed starts from a damaged state
 # and reports thousands of violations. The second attempt also routes the nets named by the
