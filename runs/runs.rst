@@ -272,3 +272,15 @@ column.
      -
      -
      - ``signoff_closing.rst``
+   * - closing sign-off 4
+     - ``bef6b9a``
+     - ``make signoff`` from a clean checkout, run through: FAIL on electrical (three pins of
+       one detoured net at 331.4 ps against 320, left by both ECO rounds); clocks and 23 other
+       checks pass; power, IR, mutants and record open on their ``tool:`` rows; own checks pass
+     - +106.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 9,821.7 um² of cells, 56.3%
+     - ``signoff_closing.rst``

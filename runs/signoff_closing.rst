@@ -229,3 +229,80 @@ since the views of a release have to be rebuilt from it, so this run was stopped
 route at 02:00 and closing sign-off 4 was started from ``bef6b9a``. A second clean build of ``bef6b9a``
 on 8 threads, beside it, gave the same floorplan and placement DEF and the same clock tree and
 global route reports (setup +69.2 ps, hold +10.5 ps, no overflow).
+
+Closing sign-off 4
+==================
+
+A fresh clone of ``bef6b9a`` with an empty build folder, started at 01:58 on 8 threads and
+run through without a restart. The flow to the views took 2 h 14 min (detailed route 2,979 s,
+each ECO round about 30 minutes), ``signoff run`` 36 min on 4 jobs.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 608 s
+           fail slew/func/SS: 3 pins over; worst _082265_/B 0.3314 ns (at most 0.32), _082190_/A2 0.3314 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed, 1286 s
+   SIGNOFF FAIL msdd_slice (not signed off): 24 passed; failed: electrical; open: mutants, power, ir, record
+
+The clock slew miss of closing sign-off 1 is gone: the far sinks got their own buffers (the two
+pass-through valid flops at 84.8 and 94.3 um from their leaf buffers, and one reference flop at
+60.2 um), the worst clock pin slew was 31.7 ps and the port register skew 29.9 ps. The power,
+IR, mutants and record items failed exactly as their ``tool:`` rows say. The power check again
+computed 71.0 mW at TT (36.7 mW in the SRAMs) before it refused the locked SRAM power, and the
+own checks passed: ``make ir_check`` 2.08% on ``VDD`` and 1.80% on ``VSS``, the clock report in
+both modes at SS and FF, the scan shift through all eight chains, the SLVT share (0%) and each
+check's planted fault.
+
+Diagnosis
+=========
+
+The three slew misses are one net, ``_035134_``, from ``_082187_`` (``AOI221x1``) to two loads
+24 um south of it, near the west edge of the die. Its routed wire carried 16.7 fF, about three
+times what a straight wire of that length carries, so the slew grew from within the margin at
+global route to 329.7 ps at the driver and 331.4 ps at the loads. Both ECO rounds saw it on
+their extraction and neither changed it:
+
+.. code-block:: text
+
+   before 8_eco_1: setup 1.055872056454632e-10 hold 3.598926712200523e-12 slew 3 capacitance 0
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0039] Resized 1 instances.
+   before 8_eco: setup 1.062006038665686e-10 hold 3.5947078647069475e-12 slew 3 capacitance 0
+   [INFO RSZ-0034] Found 1 slew violations.
+   route attempt 1, nets touched: 0, wires removed: 0
+
+The repair works on estimated parasitics (``EST-0027``). Our reading, from these lines and not
+from the tool's source, is that a net whose extracted wire is far longer than its placement
+suggests looks repaired to it once it is touched. The same holds for hold: round 2 reported its
+two endpoints mended without inserting a cell. Commit ``06cb541`` reads the slew misses with a
+10% margin from the extracted timing itself and puts a ``BUFx4`` at each such net's driver
+before the repair, kept out of the repair's reach, and commit ``7eb95a3`` skips the 30-minute
+route of a round whose repair changed no net.
+
+.. list-table:: Closing sign-off 1 and 4
+   :header-rows: 1
+
+   * - Figure
+     - Closing sign-off 1 (``c3bc9ec``)
+     - Closing sign-off 4 (``bef6b9a``)
+   * - setup at SS, functional
+     - +115.0 ps
+     - +106.1 ps
+   * - hold at FF, at SS
+     - +7.2 ps, +20.2 ps
+     - +3.6 ps, +16.6 ps
+   * - worst data slew at SS
+     - 0.2712 ns
+     - 0.3314 ns (3 pins of one net over 0.32)
+   * - clock pin slew, port register skew
+     - 71.7 ps at TT (one pin), 35.5 ps
+     - 31.7 ps, 29.9 ps
+   * - static IR drop, ``VDD`` / ``VSS`` (own check, estimate)
+     - 2.08% / 1.80%
+     - 2.08% / 1.80%
+   * - cell area, utilization
+     - 9,816.5 um², 56.3%
+     - 9,821.7 um², 56.3%
+   * - wire length
+     - 356,075 um
+     - 355,748 um
