@@ -183,8 +183,9 @@ A register more than 60 um from its leaf buffer gets a buffer of its own half wa
 the leaf buffer fed from the net above it, so that its arrival stays close to that of its
 leaf.
 The free-running valid flops of the two pass-through columns are the usual cases, since they
-sit alone at the die's edges. In the closing run the stage 1 one hung 90 um from its leaf
-buffer, and its clock slew reached 71.7 ps at TT.
+sit alone at the die's edges. In closing sign-off 1 the stage 1 one hung 90 um from its leaf
+buffer without it, and its clock slew reached 71.7 ps at TT. In closing sign-off 4 three
+registers got such a buffer (at 60.2 to 94.3 um) and the worst clock pin slew was 31.7 ps.
 
 The project holds the built tree to three limits of its own at SS and FF, in both modes, over
 every register and SRAM clock pin:

@@ -284,3 +284,14 @@ column.
      - 0
      - 9,821.7 um² of cells, 56.3%
      - ``signoff_closing.rst``
+   * - ECO test on closing sign-off 4
+     - ``7eb95a3``
+     - ``make signoff`` from the ECO stage on the routed database of closing sign-off 4, does
+       not count: SIGNOFF OPEN, 25 checks pass, only the four ``tool:`` rows open
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``signoff_closing.rst``

@@ -306,3 +306,60 @@ route of a round whose repair changed no net.
    * - wire length
      - 356,075 um
      - 355,748 um
+
+ECO test on closing sign-off 4
+==============================
+
+The routed database of closing sign-off 4 and the stages before it were copied into a new
+build folder of a clean clone of ``7eb95a3``, and ``make signoff`` was run there from the ECO
+stage on, on 8 threads. It was restarted from the ECO, so it does not count as a closing run.
+
+.. code-block:: text
+
+   before 8_eco_1: setup 1.055872056454632e-10 hold 3.598926712200523e-12 slew 3 capacitance 0
+   slew buffer eco_slew_buffer_8293 on _035134_, driven by _082187_
+   slew buffer eco_slew_buffer_8294 on _005315_, driven by u_scale_crossing.scale\[6\]_reg
+   route attempt 1, nets touched: 12, wires removed: 8
+   before 8_eco: setup 1.3446360691560244e-10 hold 6.445649569641887e-12 slew 0 capacitance 0
+   no repair needed in 8_eco
+   PASS  electrical   13 of 13 items passed, 884 s
+   SIGNOFF OPEN msdd_slice (not signed off): 25 passed; open: mutants, power, ir, record
+
+The second net (``_005315_``, 0.2605 ns before) lay within the 10% margin and was buffered
+too. The first round routed clean in 31 minutes, the second found nothing to repair and took
+86 s, and every check that failed or was open in closing sign-off 4 passed except the four
+``tool:`` rows.
+
+.. list-table:: Closing sign-off 4 and the ECO test on its routed database
+   :header-rows: 1
+
+   * - Figure
+     - Closing sign-off 4 (``bef6b9a``)
+     - ECO test (``7eb95a3``)
+   * - verdict
+     - FAIL (electrical)
+     - OPEN (``tool:`` rows only)
+   * - setup at SS, functional
+     - +106.1 ps
+     - +131.9 ps
+   * - hold at FF, at SS
+     - +3.6 ps, +16.6 ps
+     - +6.4 ps, +17.1 ps
+   * - worst data slew at SS
+     - 0.3314 ns
+     - 0.2605 ns
+   * - port register skew, worst clock pin slew
+     - 29.9 ps, 31.7 ps
+     - 30.3 ps, 31.7 ps
+   * - cell area, utilization
+     - 9,821.7 um², 56.3%
+     - 9,821.9 um², 56.3%
+   * - ECO rounds
+     - 1,802 s and 1,822 s, neither changed the net
+     - 1,879 s and 86 s
+
+The own checks passed: both unit tests, the four-state run, the floorplan check, the scan
+shift through all eight chains, the SLVT share (0%), the clock report in both modes at SS and
+FF and ``make ir_check`` (2.08% on ``VDD``, 1.80% on ``VSS``, estimate). Each failed on its
+planted fault, and ``make signoff`` ended with exit status 0. The views that this run built
+were not read back.

@@ -66,3 +66,20 @@ one (35 of 37 figures over the tolerance), both on the views of run *clean sign-
 not shown to fail on an out-of-date copy of the model's SDC, which it compares with the views'
 SDC before reading. The SRAM views are typical only, so figures of paths through an SRAM are
 estimates; no port path passes through one.
+
+Closing sign-off 4
+==================
+
+``make views_check`` on the views of closing sign-off 4 (commit ``bef6b9a``, 3 threads) read
+the LEF (737 pins), both Liberty views (linked to the LEF master, all pins agree), the netlist
+with the SPEF and the GDS (layers M1 to M9 and V0 to V8, 737 labels), and passed:
+
+.. code-block:: text
+
+   Note: against the derated flat timing the Liberty differs by up to -29.0 ps (llr_valid clock-to-output fall).
+   FF Liberty: clock-to-output below SS at all 22 output edges
+   VIEWS CHECK PASS: every view read, 37 port figures within 10 ps (worst 4.4 ps)
+
+These views come from a layout that failed sign-off on one net's slew, so they are not a
+release. The ECO test on the same routed database, with the slew fix, built its own views,
+which were not read back.

@@ -12,22 +12,24 @@ OpenROAD Tcl flow.
 
 ![Routed slice: flops of lanes 0 to 3 in red, green, blue and amber, pass-through columns in black, ring logic in magenta, other cells in light grey, SRAMs in dark grey](runs/signoff/final.png)
 
-The routed slice from closing sign-off 1 (commit `c3bc9ec`), 118.9 um wide and 190.1 um tall.
+The routed slice from closing sign-off 4 (commit `bef6b9a`), 118.9 um wide and 190.1 um tall.
 The repeater column of the pass-through bus stands in black at mid-width.
 
 ## Targets and results
 
-The design is **not signed off**. Closing sign-off 1, one uninterrupted `make signoff` from a
-clean checkout of commit `c3bc9ec` (flow, RTL of `51da086`), passed 24 sign-off checks and
-gave SIGNOFF FAIL: one clock pin over the clock slew limit at TT, the power and IR checks
-stopped by the tool's refusal of the locked SRAM power of zero, and the record. Mutants are
-open on a `tool:` row (`runs/signoff_closing.rst`). The clock fix is in commit `efacb8c`.
-Closing sign-off 2, from a clean checkout of that commit, routed clean and then stopped in the
-ECO on a pin without an access point. The retry of commit `bfb25b7` got past that pin in a
-restarted run, which does not count, but was routing far more than one net when last seen. Figures that rest on the typical-only SRAM views (paths through
-an SRAM, power, IR drop) are estimates.
+The design is **not signed off**. Closing sign-off 4, one uninterrupted `make signoff` from a
+clean checkout of commit `bef6b9a` (RTL of `51da086`), passed 24 sign-off checks and gave
+SIGNOFF FAIL on one check, electrical: one net that the detailed router took on a detour kept
+three pins at 331.4 ps against the 320 ps slew limit through both ECO rounds. The clock slew
+miss of closing sign-off 1 is gone. Power, IR, mutants and the record are open on `tool:`
+rows. Commit `06cb541` gives the ECO an explicit buffer for such nets. Run again from the ECO
+stage on the routed database of closing sign-off 4, which does not count as a closing run, it
+gave SIGNOFF OPEN with only the four `tool:` rows open, electrical passing with a worst slew of
+0.2605 ns (`runs/signoff_closing.rst`). The next uninterrupted clean-checkout run
+of the head is the one that can close the slice. Figures that rest on the typical-only SRAM
+views (paths through an SRAM, power, IR drop) are estimates.
 
-The figures below come from closing sign-off 1 unless a row names another run.
+The figures below come from closing sign-off 4 unless a row names another run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
@@ -35,22 +37,22 @@ The figures below come from closing sign-off 1 unless a row names another run.
 | Throughput | 4 symbols per cycle | 4.0 | met |
 | Latency | at most 150 cycles | 144 | met |
 | Pass-through | exactly 2 cycles | 2 | met |
-| Core clock | 850 MHz at SS with OCV, no exception on the loops | setup +115.0 ps at SS (functional), +786.3 ps in shift; the state-metric loops carry no exception | met (estimate on SRAM paths) |
-| Hold | SS and FF | +7.2 ps at FF, +20.2 ps at SS, both modes | met |
-| Port budgets | 470 ps in, 590 ps out, ring 4 ns | all met in the slack check; port register skew 35.5 ps (limit 58.8) | met |
-| Slew, capacitance | Liberty and SDC limits | no miss at SS, TT or FF in either mode; worst data slew 0.2712 ns against 0.32 | met |
-| Clock tree | clock-pin slew at most 60 ps at TT; the project's 60 ps at SS and FF, skew 100 ps, arrival 500 ps | 71.7 ps at TT on `u_passthrough.stage1_valid_reg/CLK`, every other pin under 60; skew 72.6 ps, latest arrival 375.6 ps (own report, SS) | open, fixed in `efacb8c` |
+| Core clock | 850 MHz at SS with OCV, no exception on the loops | setup +106.1 ps at SS (functional), +798.2 ps in shift; the state-metric loops carry no exception | met (estimate on SRAM paths) |
+| Hold | SS and FF | +3.6 ps at FF, +16.6 ps at SS, both modes | met |
+| Port budgets | 470 ps in, 590 ps out, ring 4 ns | all met in the slack check; port register skew 29.9 ps (limit 58.8) | met |
+| Slew, capacitance | Liberty and SDC limits | 3 pins of net `_035134_` at 331.4 ps against 320 at SS in both modes; no capacitance miss. ECO test on this layout: no pin over, worst 0.2605 ns | open in the closing run |
+| Clock tree | clock-pin slew at most 60 ps at TT; the project's 60 ps at SS and FF, skew 100 ps, arrival 500 ps | worst clock pin 31.7 ps; skew 76.3 ps, latest arrival 374.7 ps (own report, SS) | met |
 | Utilization | 52% | 52.9% placed, 56.3% after the tree, hold buffers and ECO | met at placement |
 | Outline | 1.6 times as tall as wide, frozen at 22,603 um² | 118.908 x 190.080 um die, 1.5985, 22,602 um² | met |
 | Scan | 8 balanced chains, clock gates on `scan_en` | 1 x 1,130 and 7 x 1,129 flops, every chain flushed in the final netlist | met |
 | SLVT share | at most 25% of cells | 0% | met |
-| Static IR drop | at most 3% per rail | sign-off check refused the locked SRAM power; own `make ir_check`: 2.08% on VDD, 1.80% on VSS | met by the own check (estimate); `tool:` row |
+| Static IR drop | at most 3% per rail | sign-off check refuses the locked SRAM power; own `make ir_check`: 2.08% on VDD, 1.80% on VSS | met by the own check (estimate); `tool:` row |
 | Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations, DRC and LVS pass | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 22 of 30, 16 of 20; seven survivors are output-equivalent and undecided by the tool's proof | `tool:` row |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Size | about 50,000 cells (estimate) | 61,367 cells at N = 8 | above the estimate, with N at its smallest accepted value |
 | Power | none stated | 71.0 mW at TT on the workload, 36.7 mW of it in the SRAMs (computed by the sign-off tool before it refused the SRAM power) | estimate |
-| Sign-off | SIGNOFF PASS in both modes | FAIL: 24 checks pass; clocks, power, IR and record fail; mutants open | open |
+| Sign-off | SIGNOFF PASS in both modes | FAIL: 24 checks pass; electrical fails; power, IR, mutants and record open on `tool:` rows | open |
 
 ## RTL freeze
 
@@ -73,13 +75,15 @@ fail on a planted fault (`make check_faults`).
 
 Open, each in `signoff/pending` with its figure where the tool is the cause:
 
-- Clock slew at TT on one pin in closing sign-off 1. Commit `efacb8c` gives far sinks a buffer
-  of their own. The run that shows it at sign-off is still to come: closing sign-off 2 stopped
-  in the ECO (DRT-1231), and the next uninterrupted clean-checkout run is the one that counts.
+- Slew on one detoured net in closing sign-off 4 (331.4 ps against 320). Commit `06cb541`
+  buffers such nets in the ECO from the extracted timing. On the routed database of closing
+  sign-off 4 it left no pin over the limit (ECO test, restarted from the ECO, does not count).
+  An uninterrupted clean-checkout run of the head has still to show it.
 - Power and IR drop (`tool:`): the sign-off tool refuses the locked SRAM power of 0.0 mW, which
-  the specification's limits set because the SRAM Liberty already gives each SRAM 4.6 mW.
-  `make ir_check`, the project's static IR analysis with the M9 pins as sources, stands in and
-  passes (2.08% and 1.80%, estimate).
+  the specification's limits set because the SRAM Liberty already gives each SRAM 4.6 mW. It
+  was tried again in closing sign-off 4 and refused again. `make ir_check`, the project's
+  static IR analysis with the M9 pins as sources, stands in and passes (2.08% and 1.80%,
+  estimate).
 - Record (`tool:`): `runs/signoff.csv` holds a power figure that cannot be measured while the
   power check refuses the limit. It is written again with `signoff run --record` on the run
   that closes the slice.
@@ -113,12 +117,13 @@ specification's limits in `signoff/msdd_slice.limits.toml`.
 | `make check_faults` | each own check on a copy of its input with a planted fault |
 
 Each stage writes its checkpoint under `build/flow/`, and make restarts from the stage whose
-inputs changed. Every stage runs on `THREADS` threads (default 8). From a clean checkout,
-`make signoff` took 2 h 59 min on this 15-core machine in closing sign-off 1: 2 h 6 min for
-the flow to GDS and views on 8 threads (detailed route 61 min, the first ECO round 36 min),
-37 min for `signoff run` on 4 jobs, and 16 min for the own checks
-(`runs/signoff_closing.rst`). `make ci` took 16 min 38 s on a clean checkout of `a46bad5`
-with an empty HOME and 4 threads, beside a routing run. `.ci/run` calls it.
+inputs changed. Every stage runs on `THREADS` threads (default 8), and two clean builds of
+`bef6b9a` on 8 threads gave the same layout through global route. From a clean checkout,
+`make signoff` took 3 h 6 min on this 15-core machine in closing sign-off 4: 2 h 14 min for
+the flow to GDS and views on 8 threads (detailed route 50 min, each ECO round 30 min), 36 min
+for `signoff run` on 4 jobs, and 16 min for the own checks (`runs/signoff_closing.rst`).
+`make ci` took 14 min 52 s on a clean checkout of `7eb95a3` with an empty HOME and 4 threads,
+beside a sign-off run. `.ci/run` calls it.
 
 ## Layout of the repository
 
