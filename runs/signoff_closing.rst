@@ -363,3 +363,112 @@ shift through all eight chains, the SLVT share (0%), the clock report in both mo
 FF and ``make ir_check`` (2.08% on ``VDD``, 1.80% on ``VSS``, estimate). Each failed on its
 planted fault, and ``make signoff`` ended with exit status 0. The views that this run built
 were not read back.
+
+Closing sign-off 5
+==================
+
+A fresh clone of ``5bfa7c9`` with an empty build folder, started at 06:01 on 8 threads
+(``signoff run`` on 4 jobs) and run through without a restart or a pulled commit. It ended at
+08:53 with exit status 0, 2 h 52 min in all. The flow inputs equal those of ``7eb95a3``, and
+the later commits changed records and documents only. The placement, the global route and the
+detailed route databases came out byte for byte equal to those of closing sign-off 4, so the
+ECO met the same net and did what it did in the ECO test:
+
+.. code-block:: text
+
+   before 8_eco_1: setup 1.055872056454632e-10 hold 3.598926712200523e-12 slew 3 capacitance 0
+   slew buffer eco_slew_buffer_8293 on _035134_, driven by _082187_
+   slew buffer eco_slew_buffer_8294 on _005315_, driven by u_scale_crossing.scale\[6\]_reg
+   route attempt 1, nets touched: 12, wires removed: 8
+   before 8_eco: setup 1.3446360691560244e-10 hold 6.445649569641887e-12 slew 0 capacitance 0
+   no repair needed in 8_eco
+   PASS  electrical   13 of 13 items passed, 553 s
+   PASS  clocks       16 of 16 items passed, 1092 s
+   OPEN  power        0 of 1 items passed, 1117 s
+   OPEN  ir           0 of 1 items passed, 1117 s
+   OPEN  mutants      1 of 2 items passed, 2148 s
+   OPEN  record       17 of 18 items passed, 0 s
+   SIGNOFF OPEN msdd_slice (not signed off): 25 passed; open: mutants, power, ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that the tool can run passed, and only the four ``tool:`` rows are open. The power
+check computed 71.0 mW at TT on the workload again (36.7 mW in the SRAMs) before it refused the
+locked SRAM power, and the mutant verdicts were those of closing sign-off 4, survivor for
+survivor. The own checks all passed and each failed on its planted fault:
+
+.. code-block:: text
+
+   UNIT PASS                          (state update and backward unit)
+   FOURSTATE PASS: 1484 samples, 505 LLR cycles, no unknown control output
+   SCAN SHIFT PASS: 8 chains flushed over 1386 cycles
+   SLVT SHARE PASS: 0.00% of cells (limit 25%)
+   CLOCK REPORT PASS (func SS), (func FF), (shift SS), (shift FF)
+   IR DROP PASS: VDD 2.08% (limit 3%)
+   IR DROP PASS: VSS 1.80% (limit 3%)
+
+The floorplan check passed all its items (utilization 52.86% at placement, 8 chains of 1,130
+and 1,129 flops, signals on M2 to M7). This is the run that closes the slice as far as the
+tool allows: SIGNOFF OPEN with only ``tool:`` rows, whose stand-in checks pass. It is not
+signed off, since only SIGNOFF PASS is.
+
+.. list-table:: Stage times of closing sign-off 5
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis to placement (six stages)
+     - 360
+   * - clock tree
+     - 293
+   * - global route
+     - 182
+   * - detailed route
+     - 3,300
+   * - ECO round 1 (two slew buffers, one route attempt)
+     - 2,357
+   * - ECO round 2 (nothing to repair)
+     - 133
+   * - fill, extraction and GDS
+     - 377
+   * - hand-off views
+     - 191
+   * - ``signoff run``, 4 jobs
+     - 2,150
+   * - own checks and planted faults
+     - 951
+
+.. list-table:: Closing sign-off 4 and 5
+   :header-rows: 1
+
+   * - Figure
+     - Closing sign-off 4 (``bef6b9a``)
+     - Closing sign-off 5 (``5bfa7c9``)
+   * - verdict
+     - FAIL (electrical)
+     - OPEN (``tool:`` rows only)
+   * - setup at SS, functional and shift
+     - +106.1 ps, +798.2 ps
+     - +131.9 ps, +797.3 ps
+   * - hold at FF, at SS
+     - +3.6 ps, +16.6 ps
+     - +6.4 ps, +17.1 ps
+   * - worst data slew at SS
+     - 0.3314 ns (3 pins over 0.32)
+     - 0.2605 ns
+   * - worst clock pin slew, port register skew
+     - 31.7 ps, 29.9 ps
+     - 31.7 ps, 30.3 ps
+   * - ``clk`` skew and latest arrival at SS (own report)
+     - 76.3 ps, 374.7 ps
+     - 75.8 ps, 374.7 ps
+   * - static IR drop, ``VDD`` / ``VSS`` (own check, estimate)
+     - 2.08% / 1.80%
+     - 2.08% / 1.80%
+   * - cell area, utilization
+     - 9,821.7 um², 56.3%
+     - 9,821.9 um², 56.3%
+   * - wire length
+     - 355,748 um
+     - 355,724 um
+   * - run time
+     - 3 h 6 min
+     - 2 h 52 min

@@ -83,3 +83,20 @@ with the SPEF and the GDS (layers M1 to M9 and V0 to V8, 737 labels), and passed
 These views come from a layout that failed sign-off on one net's slew, so they are not a
 release. The ECO test on the same routed database, with the slew fix, built its own views,
 which were not read back.
+
+Closing sign-off 5 (release 1.0)
+================================
+
+``make views_check`` on the views of closing sign-off 5 (commit ``5bfa7c9``, release 1.0, 3
+threads, 161 s) read the LEF (737 pins), both Liberty views (linked to the LEF master, all
+pins agree), the netlist with the SPEF and the GDS (layers M1 to M9 and V0 to V8, 737 labels),
+and passed:
+
+.. code-block:: text
+
+   Note: against the derated flat timing the Liberty differs by up to -29.1 ps (llr_valid clock-to-output fall).
+   FF Liberty: clock-to-output below SS at all 22 output edges
+   VIEWS CHECK PASS: every view read, 37 port figures within 10 ps (worst 4.4 ps)
+
+These are the views of release 1.0. No port path passes through an SRAM, so the port figures
+do not rest on the typical-only SRAM views.
