@@ -9,8 +9,8 @@ The fix is in *Sumotori-MSDD slice specification* unless the row says otherwise.
 
 Each row names what covers it. Testbench runs are named by their ``+test=`` value and are
 described, with the unit tests, the four-state run and the own checks, in *Sumotori-MSDD
-verification plan*. The state is that of the run *clean sign-off* (commit ``5402ccc``, run
-record *Sign-off from a clean checkout*), where all nine testbench runs passed on the RTL and
+verification plan*. The state is that of release 1.0, built by closing sign-off 5 (commit
+``5bfa7c9``, run record *Closing sign-off*), where all ten testbench runs passed on the RTL and
 on the final netlist, and the own checks passed and each failed on its planted fault.
 
 First round
@@ -62,9 +62,9 @@ First round
      - The core pulls the scale after its reset and after every transfer, and the engines stay
        stopped until the first copy.
      - ``scale`` (back-to-back writes), ``reset_core`` and ``reset_ring`` (LLRs at the ring's
-       scale after each reset), ``reset_both``
-     - pass. The wait for a fresh copy after a core reset cannot be seen at the ports (mutant
-       91 survives).
+       scale after each reset), ``reset_both``, ``restart`` (core resets with the ring clock
+       near its slowest, where a scale marked valid before the fresh copy arrives is seen)
+     - pass
    * - R5
      - Two stacked macros (61.6 um) do not fit the middle third of the die, and their pin edge
        cannot face north or south in a 25 um column.
@@ -72,7 +72,7 @@ First round
      - One macro above and one below the pass-through band in each column, unrotated or
        mirrored, pins facing the lane's logic.
      - the floorplan check (``make check_floorplan``: orientation, sides, keep-outs) on the
-       placed database; detailed route of *clean sign-off*
+       placed database; detailed route of closing sign-off 5
      - pass, 0 route violations
    * - R6
      - The setup budget took 60 ps of flop overhead where the LVT scan flop needs 105 to
@@ -80,8 +80,8 @@ First round
      - serious
      - Six parallel compares and a one-hot select per state. SLVT on the loops only if a
        report shows the need.
-     - setup at SS in *clean sign-off*, with the state-metric loops under no exception
-     - met, +129.4 ps (estimate on SRAM paths)
+     - setup at SS in closing sign-off 5, with the state-metric loops under no exception
+     - met, +131.9 ps (estimate on SRAM paths)
    * - R7
      - A core reset during a snapshot reloads the held counter register while the ring samples
        it, so the ring reads a torn 72-bit value.
@@ -126,7 +126,7 @@ First round
      - The 1.6 aspect was applied to the core, but the requirement sets it for the outline.
      - minor
      - The die is 1.6 times as tall as wide and the core sits inside it.
-     - the sign-off goal on die height over width (1.59 to 1.61) in *clean sign-off*
+     - the sign-off goal on die height over width (1.59 to 1.61) in closing sign-off 5
      - pass, 1.5985
    * - R13
      - At 61.2 GBd of capacity for 60 GBd the segment overlap is at most 2%, which sets a

@@ -188,11 +188,11 @@ and the DSP's grid must bring the supply to the M9 pins within what is left of t
 budget.
 
 The slice draws an estimated 71.0 mW at TT on the workload, 36.7 mW of it in the SRAMs, so
-about 101 mA per rail at 0.7 V (closing sign-off 4, commit ``bef6b9a``). On that layout the
-project's IR check found a static drop of 2.08% on ``VDD`` and 1.80% on ``VSS``, worst at the
-correlation RAM of lane 3, so the slice fits its share with about 6 mV to spare. Both drop
-figures and the power are estimates, because the SRAMs have a typical Liberty view only, and
-the sign-off tool's own IR check did not run (see `Open items`_).
+about 101 mA per rail at 0.7 V (closing sign-off 5, commit ``5bfa7c9``, release 1.0). On that
+layout the project's IR check found a static drop of 2.08% on ``VDD`` and 1.80% on ``VSS``,
+worst at the correlation RAM of lane 3, so the slice fits its share with about 6 mV to spare.
+Both drop figures and the power are estimates, because the SRAMs have a typical Liberty view
+only, and the sign-off tool's own IR check did not run (see `Open items`_).
 
 The ring
 ========
@@ -247,6 +247,9 @@ Hand-off views
 have a typical view only, which the model uses at both corners. The extraction has one RC
 corner.
 
+The views of release 1.0 are those that closing sign-off 5 built from a clean checkout of
+commit ``5bfa7c9``.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 40 36
@@ -291,8 +294,9 @@ sign-off derates cells and wires by 5% early and late at both SS and FF, and the
 by 10% instead, because their views are typical only. Against the slice's timing at SS under
 the model's constraints with the derates left in, the Liberty is optimistic by up to 27.4 ps
 (``llr_valid`` clock-to-output, run *clean sign-off*, commit ``5402ccc``), 25.8 ps on the
-views of closing sign-off 1 (commit ``c3bc9ec``) and 29.0 ps on those of closing sign-off 4
-(commit ``bef6b9a``). Integration should expect a difference of that size between the model
+views of closing sign-off 1 (commit ``c3bc9ec``), 29.0 ps on those of closing sign-off 4
+(commit ``bef6b9a``) and 29.1 ps on those of release 1.0 (closing sign-off 5, commit
+``5bfa7c9``). Integration should expect a difference of that size between the model
 without a derate and the slice's own timing.
 
 The model is also written without the driver on the clock port, because that driver would
@@ -345,8 +349,8 @@ figures with the derates left in are printed beside the judged ones for referenc
 the largest difference to them is reported as a note.
 
 On the views of run *clean sign-off* (commit ``5402ccc``) the check read every view and
-passed, and it passed again on those of closing sign-offs 1 and 4 (worst 4.4 ps in both, run
-record *Hand-off views read back*). The results of the first are:
+passed, and it passed again on those of closing sign-offs 1, 4 and 5 (worst 4.4 ps in each,
+run record *Hand-off views read back*). The results of the first are:
 
 .. list-table::
    :header-rows: 1
@@ -372,10 +376,10 @@ of the derate alone, and it is what the DSP's own derate on the model must cover
 Open items
 ==========
 
-The slice is not signed off. Closing sign-off 4 (commit ``bef6b9a``) passed 24 checks and
-failed on the slew of one net. The power and IR checks refuse the locked SRAM power of zero,
-so they and the record are open, and so are the mutants. These items and estimates come with
-the views:
+The slice is not signed off. Release 1.0 (closing sign-off 5, commit ``5bfa7c9``) passed
+every check that the sign-off tool could run, 25 in all. The power and IR checks refuse the
+locked SRAM power of zero, and the mutant bar is missed on survivors that the tool's proof
+cannot settle, so these stay open. These items and estimates come with the views:
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +390,6 @@ the views:
    * - static IR drop
      - 2.08% on ``VDD`` and 1.80% on ``VSS`` against the 3% share from the project's check
        (estimate); the sign-off tool's check did not run
-   * - data slew
-     - three pins of net ``_035134_`` at 331.4 ps against 320 ps at SS in closing sign-off 4;
-       the ECO now buffers such nets, which left no pin over the limit when it was run again on
-       that routed database
    * - timing model
      - no OCV derate, so the DSP applies its own (see `Hand-off views`_); clock-to-output
        holds the latest arrival only

@@ -295,3 +295,47 @@ column.
      - 0
      - 9,821.9 um² of cells, 56.3%
      - ``signoff_closing.rst``
+   * - closing sign-off 5
+     - ``5bfa7c9``
+     - ``make signoff`` from a clean checkout, run through: SIGNOFF OPEN, 25 checks pass, only
+       the ``tool:`` rows of power, IR, mutants and record open; own checks pass
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``signoff_closing.rst``
+   * - record on closing sign-off 5
+     - ``5bfa7c9``
+     - ``signoff run --record`` on the build of closing sign-off 5: SIGNOFF OPEN (power, IR,
+       mutants), ``runs/signoff.csv`` written without the power figure the tool cannot measure
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``release.rst``
+   * - release 1.0
+     - ``5bfa7c9``
+     - ``signoff run --release`` on the build of closing sign-off 5: SIGNOFF FAIL on the four
+       open ``tool:`` items (mutants, power, IR, record), 25 checks pass
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``release.rst``
+   * - record check on closing sign-off 5
+     - ``5bfa7c9`` with the new record
+     - ``signoff run`` on the build of closing sign-off 5 with the new ``runs/signoff.csv``:
+       SIGNOFF OPEN, 26 checks pass, only power, IR and mutants open on their ``tool:`` rows
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``release.rst``

@@ -2,17 +2,16 @@ name,figure,value
 msdd_slice,bench_latency_cycles,144
 msdd_slice,bench_passthrough_cycles,2
 msdd_slice,bench_symbols_per_cycle,4
-msdd_slice,cell_area_um2,9823.7
+msdd_slice,cell_area_um2,9821.95
 msdd_slice,core_area_um2,21285.9
 msdd_slice,die_area_um2,22602
 msdd_slice,die_aspect,1.59855
 msdd_slice,excepted_endpoints,342
 msdd_slice,exceptions,22
-msdd_slice,hold_slack_ns,0.005791
+msdd_slice,hold_slack_ns,0.006446
 msdd_slice,max_delays_ns,1.176
 msdd_slice,period_ns,1.176
-msdd_slice,power_mw,82.9583
-msdd_slice,setup_slack_ns,0.129384
+msdd_slice,setup_slack_ns,0.131863
 msdd_slice,synth_cells,61367
 msdd_slice,timed_endpoints,37784
-msdd_slice,wire_length_um,353058
+msdd_slice,wire_length_um,355724
