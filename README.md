@@ -135,8 +135,8 @@ clean checkout, `make signoff` took 2 h 52 min on this 15-core machine in closin
 2 h 0 min for the flow to GDS and views on 8 threads (detailed route 55 min, the first ECO
 round 39 min), 36 min for `signoff run` on 4 jobs, and 16 min for the own checks
 (`runs/signoff_closing.rst`).
-`make ci` took 14 min 52 s on a clean checkout of `7eb95a3` with an empty HOME and 4 threads,
-beside a sign-off run. `.ci/run` calls it.
+`make ci` took 18 min 27 s on a clean checkout of `2db27c5` with an empty HOME and 4 threads.
+`.ci/run` calls it.
 
 ## Layout of the repository
 
