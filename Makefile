@@ -101,7 +101,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/msdd_slice.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: bench units fourstate fourstate_fault vectors ci ci_signoff ci_early ci_flow check_backward
+.PHONY: bench units unit_mutants ring_chain ring_chain_fault fourstate fourstate_fault vectors
+.PHONY: ci ci_signoff ci_early ci_flow check_backward
 
 # Testbench runs on the RTL, through the sign-off command
 bench:
@@ -110,6 +111,17 @@ bench:
 # Backward unit and state-metric update against the model
 units:
 	$(MAKE) -C tests/unit
+
+# Sign-off survivors applied by hand, each of which its unit test must catch
+unit_mutants:
+	$(MAKE) -C tests/unit mutants
+
+# Three slices on one ring, and the same with a planted fault, which must fail
+ring_chain:
+	$(MAKE) -C tests/ring
+
+ring_chain_fault:
+	$(MAKE) -C tests/ring fault
 
 # Vectors from the reference model
 vectors:
@@ -146,7 +158,7 @@ ci_early: $(BUILD_DIR)/5_place.odb
 
 ci_flow: check_backward place check_floorplan
 
-ci: ci_signoff units fourstate fourstate_fault ci_flow ci_early
+ci: ci_signoff units unit_mutants ring_chain ring_chain_fault fourstate fourstate_fault ci_flow ci_early
 
 # Sign-off: the whole flow to GDS, the sign-off command and the project's own checks, each of
 # them also on a faulty copy of its input. Every check runs, and the target fails if any of them
@@ -155,7 +167,7 @@ SIGNOFF_OUT := build/signoff/msdd_slice
 signoff: gds views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory units fourstate fourstate_fault check_floorplan || status=1; \
+	$(MAKE) --no-print-directory units unit_mutants ring_chain ring_chain_fault fourstate fourstate_fault check_floorplan || status=1; \
 	$(MAKE) --no-print-directory scan_shift slvt_share CHECKS_DB=$(BUILD_DIR)/9_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock_report CHECKS_DB=$(BUILD_DIR)/9_final.odb \
 	  CHECKS_SPEF_SS=$(BUILD_DIR)/9_final.spef CHECKS_SPEF_FF=$(BUILD_DIR)/9_final.spef || status=1; \

@@ -113,8 +113,9 @@ First round
      - With 36 identical slices a fixed frame address selects all of them.
      - moderate
      - Hop-count addressing, decremented at each slice.
-     - ``ring`` (frames with hop counts 0 to 3 and 255)
-     - pass on one slice. A chain of slices is not simulated.
+     - ``ring`` (frames with hop counts 0 to 3 and 255), ``make ring_chain`` (three slices
+       on one ring)
+     - pass
    * - R11
      - A scale in units of 1/64 saturates clean symbols above code 8, and ties-up rounding to
        -32..31 favours one bit value.

@@ -266,7 +266,8 @@ All ten runs take about 11 s together on the RTL.
 Unit tests
 ==========
 
-``make -C tests/unit`` builds and runs two Verilator tests, and fails on any mismatch.
+``make units`` (``make -C tests/unit``) builds and runs four unit tests, and fails on any
+mismatch or when a test compares fewer items than its vector file holds.
 
 ``msdd_backward_tb`` drives two ``msdd_backward`` instances as the engine uses them. The warm-up
 instance takes every window, last slot first, from equal metrics. The final instance takes the
@@ -280,6 +281,49 @@ the metrics wrap many times.
 branch metrics and their pairwise differences (the backward use) and once with one branch
 metric and zero differences (the forward use). The cases include ties and metrics on both
 sides of the wrap.
+
+``msdd_forward_tb`` compares ``store_metric`` of ``msdd_forward`` with the model's α before
+every slot (6,188 slots, 152 of them segment starts, where the stored word must be zero, and
+2,797 bubbles with random data and flags). The slots come from two lanes of the ``bubbles`` and
+``carrier`` streams and from random segments with correlations up to ±511.
+
+``msdd_engine_tb`` runs one ``msdd_engine`` with the project's SRAM models on Icarus, so that an
+X from a RAM collision reaches the compare. It drives 3,107 symbols in 125 windows with a new
+LLR scale in every window, and checks the warm-up unit's absolute ``window_metric`` against the
+model's warm-up β for every window over the cycles in which the final unit may take it, and
+every output slot's LLRs, saturation flags and valid.
+
+``make -C tests/unit mutants`` applies three sign-off survivors by hand to a copy of the RTL
+(``tests/unit/mutants``) and passes only when the named unit test fails on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test
+     - First mismatch
+   * - 4, warm-up valid inverted
+     - ``msdd_engine_tb``
+     - window 1: ``window_metric`` 000000000000, model ee3ee3ee3ee3
+   * - 26, warm-up valid stuck at 0
+     - ``msdd_engine_tb``
+     - window 1: ``window_metric`` 000000000000, model ee3ee3ee3ee3
+   * - 12, α(0) stored as 128
+     - ``msdd_forward_tb``
+     - slot 0, a segment start: stored 000000000080, model 000000000000
+
+The patches change the shared module, so they act in every lane, where the tool's mutant acts
+in one engine. No LLR changes under any of the three.
+
+``tests/ring`` holds three slices on one ring (first, middle, last), driven by a ring host at
+slice 0 and read at slice 2 (``make ring_chain``, Icarus, about 6 s). It checks each forwarded
+byte on all three links (hop count decremented once per slice, one ring cycle per slice, the
+data byte replaced only by the slice that a read addresses), each slice's own ``LLR_SCALE``
+and ``CONTROL.ENABLE`` written and read by hop count, frames with hop counts 3, 128, 254 and 255
+that reach no slice, unmapped and read-only addresses on the middle slice, a snapshot on the
+middle slice, short and long frames, a core reset alone and two ring reset endings (1,209
+checks). The interface has no broadcast frame. ``make ring_chain_fault`` runs it on a copy
+in which every slice acts on hop count 1, and passes only when the test fails.
 
 Checks beside the sign-off tool
 ===============================
@@ -417,8 +461,9 @@ stuck-at faults on the gates of the modulo compare, each placed once in the warm
 in the final instance, found 1,742 that can change a result, and the test catches all of them
 in both instances (1,637 and 1,632 with the earlier vectors). The sweep covered the compare's
 AND, XOR and carry terms only, not its difference adder or select logic. The test still
-passes with mutant 95. Mutants 4, 26 and 103 lie in the engine's wiring and mutant 12 in the
-forward unit, which no unit test includes.
+passes with mutant 95. The engine test catches mutants 4 and 26 and a version of 95 (the
+warm-up window metric loaded in every cycle), and the forward test catches mutant 12. Mutant
+103 is not applied to any unit test.
 
 Design review coverage
 ======================
@@ -462,7 +507,7 @@ Design review coverage
      - ``carrier`` (largest reference, correlation -511 and 511)
    * - R10
      - fixed frame address
-     - ``ring`` (hop counts 0 to 3 and 255)
+     - ``ring`` (hop counts 0 to 3 and 255), ``make ring_chain`` (three slices on one ring)
    * - R11
      - scale units, rounding bias
      - ``scale`` (sweep of all scales with mirrored pairs and ties)
@@ -522,13 +567,14 @@ Not covered
   value that the core's copy holds before then never reaches an LLR. A core that keeps its old
   copy across its reset therefore passes every run. A core that starts its engines before the
   copy arrives fails the start bound of ``reset_core`` and ``restart``.
-- A chain of two slices on the ring is not simulated. Hop counts are checked on one slice.
+- The ring chain test holds three slices with no traffic on their equalizer links, so it
+  checks frames and registers, not LLRs at each slice's own scale.
 - Only one N is simulated, since the testbench may not override the slice's parameter. The
   model and generator take any N.
 - The engine's window phase relative to its start is not visible at the ports. Only the unit
   test ties windows to β values.
 - The four-state check with no unknown control output after reset (R2) is not part of this
   testbench.
-- The mutant survivors listed under *Coverage and mutants*. The unit test is not a bench of
-  ``msdd_slice`` and does not count for the sign-off mutants.
+- The mutant survivors listed under *Coverage and mutants*. The unit tests are not benches of
+  ``msdd_slice`` and do not count for the sign-off mutants.
 - Gate-level runs are a sign-off check and were not run for this plan.

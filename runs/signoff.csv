@@ -11,6 +11,7 @@ msdd_slice,exceptions,22
 msdd_slice,hold_slack_ns,0.006446
 msdd_slice,max_delays_ns,1.176
 msdd_slice,period_ns,1.176
+msdd_slice,power_mw,83.0007
 msdd_slice,setup_slack_ns,0.131863
 msdd_slice,synth_cells,61367
 msdd_slice,timed_endpoints,37784

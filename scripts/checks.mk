@@ -16,8 +16,8 @@ CLOCK_SLEW_LIMIT_PS ?= 60
 CLOCK_SKEW_LIMIT_PS ?= 100
 CLOCK_LATENCY_LIMIT_PS ?= 500
 
-# Static IR drop, standing in while the sign-off tool's power and IR checks refuse the locked
-# SRAM power of zero. It takes the instance power that the sign-off run computed.
+# Static IR drop from the instance power that the sign-off run computed, which is the Liberty's
+# alone. The sign-off tool's own IR check adds the specification's 1.5 mW to each SRAM on top.
 IR_LIMIT_PCT ?= 3
 IR_POWER ?= build/signoff/msdd_slice/power/instances.tsv
 

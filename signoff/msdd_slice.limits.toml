@@ -13,11 +13,11 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The kit's SRAM Liberty already gives each macro about 4.6 mW at 850 MHz, above the 1.5 mW
-# that the specification assumes per SRAM, and macro_mw would come on top of it, so none is
-# added.
+# The specification's 1.5 mW per SRAM macro. The power and IR checks add it to each instance on
+# top of the power that the kit's SRAM Liberty gives (about 4.6 mW each on the workload), so the
+# SRAMs are counted at the Liberty's figure plus 1.5 mW, above the specification's assumption.
 [power]
-macro_mw = { fakeregfile_64x64 = 0.0, fakeregfile_128x64 = 0.0 }
+macro_mw = { fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }
 
 # Clocks
 

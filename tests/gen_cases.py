@@ -594,6 +594,132 @@ def write_state_update(path, rng):
         handle.writelines(lines)
 
 
+# Forward and engine unit vectors
+
+def forward_alphas(entries):
+    """Alpha before every slot from the model's forward step; a bubble holds it."""
+    alpha = model.EQUAL_METRICS
+    result = []
+    for entry in entries:
+        if entry is None:
+            result.append(alpha)
+            continue
+        c_i, c_q, start = entry
+        if start:
+            alpha = model.EQUAL_METRICS
+        result.append(alpha)
+        alpha = model.forward_step(alpha, model.branch_metrics(c_i, c_q))
+    return result
+
+
+def lane_correlations(slots):
+    """The forward unit's inputs for one lane, checked against the model's own alpha."""
+    records = model.run_lane(slots, N)
+    entries = [None if symbol is None
+               else symbol.correlation + (symbol.segment_start,) for symbol in records]
+    for symbol, alpha in zip(records, forward_alphas(entries)):
+        assert symbol is None or symbol.alpha_before == alpha
+    return entries
+
+
+def random_correlations(rng, length):
+    """Segments of random correlations up to the limit, with bubble bursts between them."""
+    limit = model.CORRELATION_LIMIT
+    corners = [-limit, limit, 0, -1, 1, -256, 256, -limit + 1, limit - 1]
+    entries = []
+    while len(entries) < length:
+        for index in range(rng.choice([1, 2, 3, 31, 32, 33, 64, 200, 700])):
+            if rng.random() < 0.15:
+                entries += [None] * rng.choice([1, 1, 2, 5, 31, 40])
+            if rng.random() < 0.3:
+                c_i, c_q = rng.choice(corners), rng.choice(corners)
+            else:
+                c_i, c_q = rng.randint(-limit, limit), rng.randint(-limit, limit)
+            entries.append((c_i, c_q, index == 0))
+    return entries[:length]
+
+
+def write_forward(path, rng):
+    bubbles_stream, _ = bubbles(random.Random(37))
+    carrier_stream, _ = carrier(random.Random(23))
+    entries = lane_correlations(model.lane_slots(bubbles_stream, 1))
+    entries += lane_correlations(model.lane_slots(carrier_stream, 2))
+    entries += random_correlations(random.Random(61), 3000)
+    alphas = forward_alphas(entries)
+
+    lines = []
+    for entry, alpha in zip(entries, alphas):
+        if entry is None:
+            c_i, c_q = rng.getrandbits(10), rng.getrandbits(10)
+            control = rng.getrandbits(1) << 1
+        else:
+            c_i, c_q, start = entry
+            control = 1 | (int(start) << 1)
+        store = sum(value << (12 * state) for state, value in enumerate(alpha))
+        lines.append("_".join([to_hex(control, 4), to_hex(c_i, 12), to_hex(c_q, 12),
+                               to_hex(store, 48)]))
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        handle.write(to_hex(len(lines), 32) + "\n")
+        handle.writelines(line + "\n" for line in lines)
+
+    starts = sum(1 for entry in entries if entry is not None and entry[2])
+    holes = sum(1 for entry in entries if entry is None)
+    return len(lines), starts, holes
+
+
+# The engine samples the symbol of schedule slot k at edge k - 4, counting the clear's last
+# edge as edge 0, so slots 0 to 4 can only be bubbles.
+ENGINE_LEAD = 5
+ENGINE_SCALES = [64, 255, 1, 128, 17, 200, 96, 0, 240, 33]
+
+
+def write_engine(path, rng):
+    bubbles_stream, _ = bubbles(random.Random(37))
+    carrier_stream, _ = carrier(random.Random(23))
+    workload_stream = workload(random.Random(11))
+    slots = [None] * ENGINE_LEAD
+    slots += model.lane_slots(bubbles_stream, 2)
+    slots += model.lane_slots(carrier_stream, 3)
+    slots += model.lane_slots(workload_stream[:768], 0)
+    slots += [None] * (-len(slots) % model.WINDOW + model.WINDOW)
+
+    # The engine starts a segment at its first symbol by itself
+    first = next(k for k, entry in enumerate(slots) if entry is not None)
+    slots[first] = slots[first][:2] + (0,)
+
+    records = model.run_lane(slots, N)
+    warmup = model.warmup_betas(records)
+    scales = [ENGINE_SCALES[window % len(ENGINE_SCALES)]
+              for window in range(model.window_count(len(slots)))]
+
+    lines = []
+    for slot, (entry, symbol) in enumerate(zip(slots, records)):
+        window = slot // model.WINDOW
+        llr = saturated = 0
+        if entry is None:
+            control = rng.getrandbits(1) << 1
+            data = rng.getrandbits(16)
+        else:
+            i, q, start = entry
+            control = 1 | (int(start) << 1)
+            data = (i & 0xFF) << 8 | (q & 0xFF)
+            (left, left_saturated), (right, right_saturated) = symbol.llrs(scales[window])
+            llr = (left & 0x3F) << 6 | (right & 0x3F)
+            saturated = int(left_saturated) << 1 | int(right_saturated)
+        beta = sum(value << (12 * state) for state, value in enumerate(warmup[window]))
+        lines.append("_".join([to_hex(control, 4), to_hex(data, 16), to_hex(scales[window], 8),
+                               to_hex(llr, 12), to_hex(saturated, 4), to_hex(beta, 48)]))
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        handle.write(to_hex(N, 16) + "_" + to_hex(len(lines), 32) + "\n")
+        handle.writelines(line + "\n" for line in lines)
+
+    symbols = sum(1 for symbol in records if symbol is not None)
+    moving = sum(1 for beta in warmup if beta != model.EQUAL_METRICS)
+    return len(warmup), moving, symbols
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
@@ -630,6 +756,14 @@ def main():
     print("backward: %d windows, %d compare goals, %d after %d carry segments"
           % (windows, before, after, segments))
     write_state_update(os.path.join(args.out, "state_update.hex"), random.Random(53))
+
+    slots, starts, holes = write_forward(os.path.join(args.out, "forward.hex"),
+                                         random.Random(67))
+    print("forward: %d slots, %d segment starts, %d bubbles" % (slots, starts, holes))
+    windows, moving, symbols = write_engine(os.path.join(args.out, "engine.hex"),
+                                            random.Random(71))
+    print("engine: %d windows, %d with a warm-up result other than equal metrics, %d symbols"
+          % (windows, moving, symbols))
 
 
 if __name__ == "__main__":
