@@ -158,7 +158,7 @@ ci_early: $(BUILD_DIR)/5_place.odb
 
 ci_flow: check_backward place check_floorplan
 
-ci: ci_signoff units unit_mutants ring_chain ring_chain_fault fourstate fourstate_fault ci_flow ci_early
+ci: ci_signoff eco_bench units unit_mutants ring_chain ring_chain_fault fourstate fourstate_fault ci_flow ci_early
 
 # Sign-off: the whole flow to GDS, the sign-off command and the project's own checks, each of
 # them also on a faulty copy of its input. Every check runs, and the target fails if any of them
@@ -177,3 +177,6 @@ signoff: gds views
 	exit $$status
 
 .PHONY: signoff
+
+# LLR sign ECO on the released layout
+include eco/eco.mk

@@ -179,3 +179,74 @@ Second round
      - the unit test ``msdd_backward_tb`` (``make units``) and ``make check_backward`` on the
        synthesis netlist
      - pass. The mutants inside the units survive and are open.
+
+LLR sign ECO
+============
+
+The plan for release 1.1, which makes the LLR sign a ring field and puts it into the release
+1.0.1 layout as a functional ECO, had the same kind of review against the released
+specification, interface, integration notes and sign-off configuration. The ECO is described
+in *Sumotori-MSDD slice specification*, section *LLR sign*, and in ``eco/``. The state column
+gives what the ECO trial on the release layout showed (README, section Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 25 19 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - The new field crosses from ``ring_clk`` to ``clk``. Without a bound it is timed as a
+       single-cycle path between edges that come within 8 ps, and a bound added to the
+       released SDC matches nothing in the 1.0.1 rebuild, which stops on it.
+     - serious
+     - The field is bit 8 of the held scale word (``scale_held[8]`` to ``scale[8]``), so the
+       released constraints and the released crossing entry cover it unchanged.
+     - ECO sign-off: crossings, exceptions and sdc; the 1.0.1 rebuild with its SDC unchanged
+     - open
+   * - E2
+     - New flops hung on the nearest clock leaf can land on a gated engine leaf or the other
+       clock. A ring flop in a ``clk`` chain or a split synchronizer breaks shifting and the
+       crossing check, and 11 new flops alone unbalance the chains.
+     - serious
+     - Each new flop takes the clock and scan enable of a register beside it that has the
+       same clock in the patched synthesis, which ``eco/plan_patch.py`` checks. Ring flops go
+       between two ring flops of chain 4, core flops to the shortest chains, never between
+       the stages of a synchronizer. The ECO writes its own chain report.
+     - equivalence; the own scan shift simulation on the ECO's final database with that
+       report
+     - open
+   * - E3
+     - The final and output units take a window in reverse order, so a sign applied there
+       inside a window shows new, old, then new signs in symbol order.
+     - serious
+     - The sign is loaded with the window's scale copy and held for the window, and a
+       register beside the product stage keeps it aligned with the window's last product.
+     - ``llr_sign`` (no LLR shows the old sign after one has shown the new, every switch at a
+       window boundary, all lanes together)
+     - pass on the patched RTL, 14 switches, each at slot 0 of a window
+   * - E4
+     - The released ECO script unlocks resized cells before legalization, lets repair remove
+       buffers and repairs the whole design, and the final database is filled, so no free site
+       exists.
+     - serious
+     - The ECO places its cells on spans that are empty or covered by filler only and removes
+       the filler under each new cell alone. Its repair keeps every existing cell untouched
+       (``set_dont_touch``), skips buffer removal, pin swaps, cloning and threshold swaps, and
+       places its buffers the same way.
+     - ``frozen`` (placement) with moved and removed counts at zero, fillers aside
+     - open
+   * - E5
+     - An ECO configuration that keeps the released design description runs the bench,
+       coverage and mutants on the unpatched RTL and tests, CI never applies the patch, and
+       new vectors would change files that the 1.0.1 bench reads.
+     - serious
+     - ``eco/design.json`` names the patched copy in ``build/eco/src`` and the ECO's own
+       vectors in ``eco/cases``. The released vectors stay as they are, and ``make ci``
+       applies the patch and runs lock, design and bench on the ECO's configuration.
+     - ``make eco_bench`` in ``make ci``; ``tests/cases`` unchanged
+     - pass

@@ -249,8 +249,18 @@ change any ring register. Addresses 0x0D to 0x7F are unmapped.
        of the value the bit already holds changes nothing.
      - current value
    * - 0x00
-     - ``CONTROL``, bits 7:1
-     - 7
+     - ``CONTROL.LLR_NEGATE``, bit 1 (release 1.1)
+     - 1
+     - RW
+     - 0
+     - 1 negates both LLRs of every symbol, so that a positive LLR favours a 1. The core takes
+       the bit with ``LLR_SCALE`` through the scale crossing, and all four lanes switch at one
+       window boundary within 200 ns (*Sumotori-MSDD slice specification*, section *LLR
+       sign*). In release 1.0.1 the bit is read-only 0.
+     - current value
+   * - 0x00
+     - ``CONTROL``, bits 7:2
+     - 6
      - RO
      - 0
      - Written bits are dropped.
@@ -351,6 +361,15 @@ crossing, a reset or the traffic.
    * - ``LLR_SCALE`` and ``CONTROL`` written in successive frames
      - Each takes effect on its own. With ``ENABLE`` written first, the first LLRs can carry
        the old scale, so the host writes ``LLR_SCALE`` first.
+   * - ``CONTROL.LLR_NEGATE`` changed during traffic (release 1.1)
+     - All four lanes switch sign at the start of one engine window, within 200 ns after the
+       frame's data byte. Once one LLR has left with the new sign, every later one does. A
+       write of ``CONTROL`` that keeps ``LLR_NEGATE`` and changes only ``ENABLE`` leaves the
+       sign as it was.
+   * - ``LLR_NEGATE`` and ``LLR_SCALE`` written in successive frames (release 1.1)
+     - Both travel in one held word, so a scale and a sign that the core takes in one transfer
+       switch at the same window boundary. Frames on the ring are too far apart to guarantee
+       that, and the two may switch one or more windows apart.
    * - ``CONTROL`` written to 0 during traffic
      - From one cycle, which is free within 200 ns after the data byte, no further symbol is
        taken and every LLR still in flight is dropped. ``llr_valid`` falls and stays low.

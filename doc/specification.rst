@@ -234,6 +234,27 @@ Example: a clean lane with cI = 256 and cQ = 0 on two consecutive symbols gives 
 -512, -256), λ = (256, 0, -256, 0), D_left = 256 - 0 = 256 and D_right = 256 - 0 = 256. At the
 reset scale of 64 both LLRs are floor((256 * 64 + 512) / 1024) = 16.
 
+LLR sign
+--------
+
+Release 1.1 adds ``CONTROL.LLR_NEGATE`` to the ring (*Sumotori-MSDD slice interface*, section
+*Registers*), so that the decoder's convention can be chosen after hand-off. With the bit at 1
+both LLRs of every symbol leave negated, so that a positive LLR favours a 1. The saturation
+flags and counter do not change, and because every LLR lies in -31..31 the negation never
+overflows. At the reset value of 0 the LLRs are those of release 1.0.1, bit for bit.
+
+The bit crosses to the core as bit 8 of the scale word, in the same held register and
+handshake as ``LLR_SCALE`` (see `Crossings`_), so the released crossing constraints cover it.
+Each engine loads the sign together with its window scale, in the cycle before the window's
+first multiply, and keeps both for the whole window. A change therefore takes effect at a
+window boundary and never inside a window. This matters because the final and output units
+take a window last symbol first and the reorder buffer restores symbol order: a sign applied
+at the output unit in the middle of a window would show new, then old, then new signs at the
+port. The sign is applied after rounding and saturation, and a one-bit register beside the
+product stage keeps it aligned with the window's last product. The sign does not depend on the
+enable or on segments. A restart of the engines loads the sign that the core holds with the
+first window's scale, and a segment start inside a window keeps the window's sign.
+
 Window schedule and latency
 ===========================
 
@@ -383,7 +404,8 @@ changes data that is being sampled.
 
 The LLR scale is pulled. The core raises its request after its reset and again each time a
 transfer completes (acknowledge seen low). The ring side, on seeing the request, copies its
-``LLR_SCALE`` register into the held register and raises its acknowledge. The core, on seeing
+``LLR_SCALE`` register (and, in release 1.1, ``CONTROL.LLR_NEGATE`` as bit 8) into the held
+register and raises its acknowledge. The core, on seeing
 the acknowledge, copies the held register into its scale register and drops the request. One
 round trip takes about six ring cycles and eight core cycles, so a ring write of ``LLR_SCALE``
 reaches the engines within 200 ns. After a reset of either side the handshake returns to idle

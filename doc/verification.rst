@@ -465,6 +465,51 @@ passes with mutant 95. The engine test catches mutants 4 and 26 and a version of
 warm-up window metric loaded in every cycle), and the forward test catches mutant 12. Mutant
 103 is not applied to any unit test.
 
+LLR sign ECO
+============
+
+Release 1.1 is the release 1.0.1 layout with ``CONTROL.LLR_NEGATE`` added by a functional ECO
+(*Sumotori-MSDD slice specification*, section *LLR sign*). Its RTL and test changes are the
+patch ``eco/llr_negate.patch``, which ``make eco_src`` applies to a copy in ``build/eco/src``,
+so that ``rtl/``, ``tb/`` and ``tests/cases/`` stay as released. The ECO's sign-off
+configuration (``signoff/msdd_slice_llr_negate.toml``) names that copy and the ECO's own
+vectors in ``eco/cases``, written by ``eco/gen_cases.py`` from the model, whose LLRs now take a
+sign per window. ``make ci`` runs lock, design and bench on it (``make eco_bench``).
+
+The patched testbench adds the run ``llr_sign``. During a sustained four-lane stream it changes
+``LLR_NEGATE`` 14 times, alone and together with ``LLR_SCALE``, across core resets and a ring
+reset, and compares every LLR bit for bit with the model's vectors at six scale and sign
+settings. A lane shows a sign when only that sign explains its LLRs. The run fails when lanes
+show different signs on one symbol, when any LLR shows the old sign after one has shown the
+new (the new, old, new pattern of a sign applied inside a window), when the last old and the
+first new symbol fall in one window, or when the old sign still shows 200 ns after the frame's
+data byte. It also reads ``CONTROL`` back (bit 1, and bits 7:2 at 0). In ``ring`` the reads
+after a write of 0xFF to ``CONTROL`` now expect 0x03, and the ring chain test and the engine
+unit test follow the new port and register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Patched RTL
+     - Released RTL
+   * - the ten earlier runs, patched testbench
+     - pass
+     - ``ring`` and ``enable`` fail, since they now expect the sign; the other eight pass
+   * - ``llr_sign``
+     - pass, every switch at slot 0 of a window, the slowest 148.2 ns after its data byte
+     - fail (``CONTROL`` reads 0x01 where 0x03 is expected)
+   * - coverage, mutants (sign-off tool)
+     - 100% lines and branches; 22 of 30 and 16 of 20, the release's survivors
+     -
+   * - unit tests, unit mutants, ring chain and its fault
+     - pass, and each mutant and the fault fail as in the release
+     -
+
+A sign that crossed outside the held scale word would still pass every run, since frames on the
+ring are too far apart to force a sign and a scale into one transfer. The crossing check of the
+sign-off tool holds that structure instead.
+
 Design review coverage
 ======================
 

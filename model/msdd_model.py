@@ -10,6 +10,10 @@ LLR_LIMIT = 31
 SCALE_UNIT = 1024
 EQUAL_METRICS = (0, 0, 0, 0)
 
+# Schedule slot of a symbol taken at the first edge after the engines start (Sumotori-MSDD
+# slice specification, section Window schedule and latency)
+START_SLOT = 5
+
 # Gray map of the differential symbol d = (m - m') mod 4, as (left bit, right bit)
 GRAY_BITS = ((0, 0), (0, 1), (1, 1), (1, 0))
 
@@ -107,13 +111,18 @@ def bit_differences(alpha_before, metrics, beta):
     return left, right
 
 
-def scale_llr(difference, scale):
-    """Return (LLR, saturated) for one bit difference at scale in units of 1/1024."""
+def scale_llr(difference, scale, negate=False):
+    """Return (LLR, saturated) for one bit difference at scale in units of 1/1024.
+
+    With negate (CONTROL.LLR_NEGATE) the LLR leaves negated. The saturation flag does not
+    change with the sign.
+    """
     product = difference * scale
     magnitude = (abs(product) + SCALE_UNIT // 2) // SCALE_UNIT
     saturated = magnitude > LLR_LIMIT
     magnitude = min(magnitude, LLR_LIMIT)
-    return (-magnitude if product < 0 else magnitude), saturated
+    llr = -magnitude if product < 0 else magnitude
+    return (-llr if negate else llr), saturated
 
 
 class Symbol:
@@ -135,8 +144,8 @@ class Symbol:
         self.beta = EQUAL_METRICS
         self.differences = (0, 0)
 
-    def llrs(self, scale):
-        return tuple(scale_llr(d, scale) for d in self.differences)
+    def llrs(self, scale, negate=False):
+        return tuple(scale_llr(d, scale, negate) for d in self.differences)
 
 
 def run_lane(slots, n=N_DEFAULT):
@@ -236,6 +245,25 @@ def final_betas(records):
         backward_over(records, window, start, trace)
         for slot, beta in trace.items():
             records[slot].beta = beta
+
+
+def window_llrs(records, settings, start_slot=0):
+    """LLRs of one lane with the scale and sign that each window takes.
+
+    settings(window) gives (scale, negate) for a window of the schedule, and start_slot is the
+    schedule slot of records[0] (START_SLOT for a stream that the engines take from their
+    start). Every symbol of a window takes the same pair, because the output unit loads both
+    once before the window's first multiply. Returns a list like records, with
+    ((left LLR, saturated), (right LLR, saturated)) for every valid slot.
+    """
+    result = []
+    for symbol in records:
+        if symbol is None:
+            result.append(None)
+            continue
+        scale, negate = settings((symbol.slot + start_slot) // WINDOW)
+        result.append(symbol.llrs(scale, negate))
+    return result
 
 
 def lane_slots(stream, lane):
