@@ -24,13 +24,11 @@ $(ECO_SRC)/patched: $(ECO_PATCH) $(RTL_FILES) $(shell find $(ECO_TESTS) -type f)
 	cd $(ECO_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
 	touch $@
 
-ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
-
 # Synthesis of the patched RTL, with the release's script: equivalence proves the ECO's
 # layout against it
 eco_synth: $(ECO_DIR)/1_synth.v
 $(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched flow/synth.tcl flow/config.tcl $(LIBS)
-	$(call run_stage,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl,1_synth)
+	$(call run_stage,BUILD_DIR=$(ECO_DIR) RTL_FILES="$$(echo $(ECO_SRC)/rtl/*.v)" $(YOSYS) -c flow/synth.tcl,1_synth)
 
 # Patch logic between the release's cut points, synthesized on its own
 $(ECO_DIR)/patch.v: eco/msdd_llr_negate_patch.v eco/synth_patch.tcl flow/config.tcl $(LIBS)
@@ -111,7 +109,7 @@ eco_signoff: eco_views
 eco_fourstate: $(ECO_SRC)/patched
 	@mkdir -p $(ECO_DIR)/fourstate
 	iverilog -g2012 -o $(ECO_DIR)/fourstate/sim -s msdd_slice_fourstate_tb \
-	  $(ECO_SRC)/tests/fourstate/msdd_slice_fourstate_tb.v $(ECO_SRC)/models/*.v $(ECO_RTL_FILES)
+	  $(ECO_SRC)/tests/fourstate/msdd_slice_fourstate_tb.v $(ECO_SRC)/models/*.v $(ECO_SRC)/rtl/*.v
 	vvp -n $(ECO_DIR)/fourstate/sim | tee $(ECO_DIR)/fourstate/sim.log
 	grep -q '^FOURSTATE PASS' $(ECO_DIR)/fourstate/sim.log
 

@@ -130,7 +130,6 @@ dict for {name status} $released {
 }
 set skip [dict create]
 eco_occupancy $block $skip
-set removed_fillers {}
 set waiting $new_insts
 while {[llength $waiting]} {
   set next {}
@@ -141,7 +140,7 @@ while {[llength $waiting]} {
       lappend next $inst
       continue
     }
-    lappend removed_fillers {*}[eco_place $inst {*}$target]
+    eco_place $inst {*}$target
     dict set placed [$inst getName] 1
     incr progress
   }
@@ -322,40 +321,19 @@ write_report $report_dir/eco_patch_groute.txt {
   report_checks -path_delay min -to [get_pins [lmap name $scan_successors {string cat $name /SI}]] \
     -group_path_count 20 -digits 1 -format end
 }
-# ps, the unit of the SDC
-set hold_aim 10
-set hold_buffer BUFx2_ASAP7_75t_L
-set repair_cells {}
-global_route -start_incremental
-for {set round 0} {$round < 4} {incr round} {
-  set short {}
-  foreach name $flop_names {
-    foreach pin_name {D SI} {
-      set slack [get_property [get_pins $name/$pin_name] slack_min]
-      if {$slack ne "INF" && $slack < $hold_aim} {
-        lappend short $name/$pin_name
-      }
-    }
-  }
-  foreach name $scan_successors {
-    set slack [get_property [get_pins $name/SI] slack_min]
-    if {$slack ne "INF" && $slack < $hold_aim} {
-      lappend short $name/SI
-    }
-  }
-  if {![llength $short]} {
-    break
-  }
-  foreach pin_name $short {
-    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $hold_buffer \
-      -buffer_name eco_hold_buffer_ -net_name eco_hold_net_]
-    set inst [sta::sta_to_db_inst $buffer]
-    lassign [inst_center [$block findInst [file dirname $pin_name]]] x y
-    lappend repair_cells $inst
-    lappend removed_fillers {*}[eco_place $inst $x $y]
-  }
-  estimate_parasitics -global_routing
+# The aim is in ps, the unit of the SDC. Global route estimates read the new flops' scan
+# inputs up to 23 ps better than the extraction after detailed route did in the ECO's first
+# trial, so the aim leaves that much over the 10 ps that the release's repair aims for.
+set hold_aim 35
+set hold_pins {}
+foreach name $flop_names {
+  lappend hold_pins $name/D $name/SI
 }
+foreach name $scan_successors {
+  lappend hold_pins $name/SI
+}
+global_route -start_incremental
+set repair_cells [eco_hold_buffers $block $hold_pins $hold_aim BUFx2_ASAP7_75t_L {estimate_parasitics -global_routing}]
 foreach inst $repair_cells {
   lappend new_insts $inst
   foreach iterm [$inst getITerms] {
@@ -393,13 +371,13 @@ foreach inst [$block getInsts] {
 }
 write_report $report_dir/eco_patch.txt {
   utl::report "cells added: $added ([llength $eco_flops] flops, [llength $eco_cells] patch cells, [llength $repair_cells] repair cells)"
-  utl::report "fillers removed under them: [llength $removed_fillers]"
+  utl::report "fillers removed under them: [llength $eco_removed_fillers]"
   utl::report "pins moved to another net: [llength $eco_moves], scan splices: $scan_moves"
   utl::report "nets touched: [dict size $touched], wires removed and routed again: $rerouted"
   utl::report "router DRC violations: $drc_count"
 }
 set handle [open $report_dir/eco_removed_fillers.txt w]
-puts $handle [join $removed_fillers \n]
+puts $handle [join $eco_removed_fillers \n]
 close $handle
 write_db $build_dir/8_eco_patch.odb
 if {$drc_count > 0} {

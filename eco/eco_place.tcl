@@ -129,10 +129,11 @@ proc eco_find_site {x y sites} {
   return $best
 }
 
-# Places one cell on its span and removes the filler under it. Returns the names of the
-# removed fillers.
+# Places one cell on its span and removes the filler under it. The names of the removed
+# fillers collect in eco_removed_fillers.
+set eco_removed_fillers {}
 proc eco_place {inst x y} {
-  global eco_segments eco_taken eco_fillers
+  global eco_segments eco_taken eco_fillers eco_removed_fillers
   set master [$inst getMaster]
   set site_width [lindex $eco_segments 0 3]
   set sites [expr {([$master getWidth] + $site_width - 1) / $site_width}]
@@ -146,7 +147,6 @@ proc eco_place {inst x y} {
   dict set eco_taken $index [lsort -integer -index 0 \
     [concat [dict get $eco_taken $index] [list [list $site [expr {$site + $sites}]]]]]
 
-  set removed {}
   set kept {}
   if {[dict exists $eco_fillers $row_y]} {
     foreach filler [dict get $eco_fillers $row_y] {
@@ -155,12 +155,11 @@ proc eco_place {inst x y} {
         lappend kept $filler
         continue
       }
-      lappend removed [$filler getName]
+      lappend eco_removed_fillers [$filler getName]
       odb::dbInst_destroy $filler
     }
     dict set eco_fillers $row_y $kept
   }
-  return $removed
 }
 
 # Target of a new cell: the mean of the placed pins on its signal nets, clock and scan aside
@@ -192,4 +191,33 @@ proc eco_target {inst placed} {
     return ""
   }
   return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
+
+# Hold buffers in front of the given pins (escaped names, INSTANCE/PIN) whose hold slack is
+# under the aim (ps), one round at a time, with the parasitics estimated again by the given
+# command after each round. Each buffer goes on a free site by its load. Returns the buffers.
+proc eco_hold_buffers {block pins aim buffer_cell estimate {rounds 4}} {
+  set buffers {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    foreach pin_name $pins {
+      set slack [get_property [get_pins $pin_name] slack_min]
+      if {$slack ne "INF" && $slack < $aim} {
+        lappend short $pin_name
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach pin_name $short {
+      set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $buffer_cell \
+        -buffer_name eco_hold_buffer_ -net_name eco_hold_net_]
+      set inst [sta::sta_to_db_inst $buffer]
+      set box [[$block findInst [file dirname $pin_name]] getBBox]
+      eco_place $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend buffers $inst
+    }
+    {*}$estimate
+  }
+  return $buffers
 }

@@ -17,6 +17,7 @@ read_corners
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
+source $build_dir/patch.tcl
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -28,6 +29,21 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/8_eco_patch.spef
 }
 
+# Pins the ECO made: the new flops' inputs and the scan inputs that now follow a new flop
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+set hold_pins {}
+foreach flop $eco_flops {
+  set name [db_name [lindex $flop 0]]
+  lappend hold_pins $name/D $name/SI
+  foreach iterm [[[[$block findInst $name] findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend hold_pins [[$iterm getInst] getName]/SI
+    }
+  }
+}
+
 proc timing_summary {} {
   return [list \
     setup [sta::worst_slack_cmd max] \
@@ -36,74 +52,56 @@ proc timing_summary {} {
     capacitance [sta::max_capacitance_violation_count]]
 }
 
-proc write_timing {file} {
-  write_report $file {
-    foreach corner {SS FF} {
-      utl::report "corner $corner"
-      report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
-      report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
-    }
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns -max
-    report_check_types -max_slew -max_capacitance -violators
-    report_checks -path_delay max -through [get_pins eco_llr_negate_*/*] -group_path_count 3 -digits 1
-    report_checks -path_delay min -through [get_pins eco_llr_negate_*/*] -group_path_count 3 -digits 1
+write_report $report_dir/8_eco_before.txt {
+  foreach corner {SS FF} {
+    utl::report "corner $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
   }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay min -to [get_pins $hold_pins] -group_path_count 40 -digits 1 -format end
+  report_checks -path_delay max -through [get_pins eco_llr_negate_*/*] -group_path_count 3 -digits 1
 }
-
-write_timing $report_dir/8_eco_before.txt
 set before [timing_summary]
 utl::report "before repair: $before"
 
-# The same aims as the release's ECO stage
-set setup_margin 5
-set hold_margin 5
-set needed [expr {[dict get $before setup] < $setup_margin * 1e-12 ||
-                  [dict get $before hold] < $hold_margin * 1e-12 ||
-                  [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
-if {!$needed} {
+# Only the ECO's own pins may be repaired, since every cell of the release stays as it is.
+# Anything else that misses is an error of the ECO.
+set setup_margin 5e-12
+set hold_margin 5e-12
+if {[dict get $before setup] < $setup_margin || [dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+  error "the patched layout misses setup, slew or capacitance: $before"
+}
+set others {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {[lsearch -exact $hold_pins $pin] < 0} {
+    lappend others $pin
+  }
+}
+if {[llength $others]} {
+  error "hold misses outside the ECO's pins: [lsort -unique $others]"
+}
+if {[dict get $before hold] >= $hold_margin} {
   utl::report "no repair needed"
   write_db $build_dir/8_eco.odb
   exit
 }
 
-# Repair may add buffers and size its own cells only. Every cell of the patched layout keeps its
-# master and place, and no buffer is removed.
-set existing_names [dict create]
-foreach inst [$block getInsts] {
-  dict set existing_names [$inst getName] 1
-}
-set_dont_touch [get_cells -quiet *]
+# Hold buffers on free sites, then their nets routed
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-  -skip_vt_swap
-elapsed "repair"
-
-# New cells on free sites near where the repair put them
-set added {}
-set removed_fillers {}
-foreach inst [$block getInsts] {
-  if {[dict exists $existing_names [$inst getName]]} {
-    continue
-  }
-  lappend added $inst
-}
-eco_occupancy $block [dict create {*}[concat {*}[lmap inst $added {list [$inst getName] 1}]]]
-foreach inst $added {
-  set box [$inst getBBox]
-  lappend removed_fillers {*}[eco_place $inst [$box xMin] [$box yMin]]
-}
+eco_occupancy $block [dict create]
+# The new nets have no parasitics until they are routed, which reads their hold pessimistically
+set buffers [eco_hold_buffers $block $hold_pins 10 BUFx2_ASAP7_75t_L {}]
 global_connect
 check_placement -verbose
-elapsed "placement"
+elapsed "hold buffers"
 
-# Nets of the new cells are routed again
 set rerouted 0
-foreach inst $added {
+foreach inst $buffers {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -122,12 +120,12 @@ if {[file exists $report_dir/8_eco_drc.rpt]} {
   close $handle
 }
 write_report $report_dir/8_eco_repair.txt {
-  utl::report "repair cells added: [llength $added], fillers removed under them: [llength $removed_fillers]"
+  utl::report "hold buffers added: [llength $buffers], fillers removed under them: [llength $eco_removed_fillers]"
   utl::report "wires removed and routed again: $rerouted"
   utl::report "router DRC violations: $drc_count"
 }
 set handle [open $report_dir/eco_removed_fillers.txt a]
-puts $handle [join $removed_fillers \n]
+puts $handle [join $eco_removed_fillers \n]
 close $handle
 write_db $build_dir/8_eco.odb
 if {$drc_count > 0} {

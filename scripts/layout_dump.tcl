@@ -3,6 +3,9 @@
 # openroad -exit scripts/layout_dump.tcl with PICTURE_DB and PICTURE_DUMP set
 
 read_db $::env(PICTURE_DB)
+
+# Cells to mark, as glob patterns (an ECO's cells, for example)
+set marks [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : {}}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set handle [open $::env(PICTURE_DUMP) w]
@@ -17,7 +20,15 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
     continue
   }
-  if {[$master isBlock]} {
+  set marked 0
+  foreach pattern $marks {
+    if {[string match $pattern $name]} {
+      set marked 1
+    }
+  }
+  if {$marked} {
+    set group mark
+  } elseif {[$master isBlock]} {
     set group macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set group tap

@@ -15,7 +15,9 @@ COLOURS = {
     "ring": (200, 0, 200),
     "passthrough": (0, 0, 0),
     "macro": (90, 90, 90),
+    "mark": (0, 200, 230),
 }
+MARK_RADIUS = 3
 
 
 def main():
@@ -43,6 +45,14 @@ def main():
     for item in items:
         if item[0] == "macro":
             paint(COLOURS["macro"], *map(int, item[1:]))
+
+    # marked cells last, as squares of a few pixels so that single cells show
+    radius = MARK_RADIUS / scale
+    for item in items:
+        if item[0] == "mark":
+            x0, y0, x1, y1 = map(int, item[1:])
+            x, y = (x0 + x1) // 2, (y0 + y1) // 2
+            paint(COLOURS["mark"], x - radius, y - radius, x + radius, y + radius)
 
     rows = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in image)
 
