@@ -123,14 +123,33 @@ foreach cell $eco_cells {
 global_connect
 elapsed "netlist edits"
 
-# Placement, nearest first: a cell's target needs placed neighbours, so cells wait for them
+# Placement. Each new flop goes beside the register whose clock leaf it shares, since a flop
+# placed by its data pins alone hung 71.7 ps of slew on its leaf in the ECO's first trial. The
+# patch cells then go nearest first: a cell's target needs placed neighbours, so cells wait for
+# them.
 set placed [dict create]
 dict for {name status} $released {
   dict set placed $name 1
 }
 set skip [dict create]
 eco_occupancy $block $skip
-set waiting $new_insts
+set patch_insts {}
+foreach inst $new_insts {
+  set sibling ""
+  foreach flop $eco_flops {
+    if {[db_name [lindex $flop 0]] eq [$inst getName]} {
+      set sibling [$block findInst [db_name [lindex $flop 2]]]
+    }
+  }
+  if {$sibling eq ""} {
+    lappend patch_insts $inst
+    continue
+  }
+  set box [$sibling getBBox]
+  eco_place $inst [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+  dict set placed [$inst getName] 1
+}
+set waiting $patch_insts
 while {[llength $waiting]} {
   set next {}
   set progress 0
