@@ -163,6 +163,18 @@ sign-off at commit ``5402ccc``, with the cells' power of its workload, 4.6 mW in
 the M9 pins as sources (run record *Power grid over the SRAMs*). The worst drop on an SRAM fell
 from 22.3 to 14.3 mV on VDD and from 19.5 to 12.5 mV on VSS.
 
+The specification's limits count each SRAM at the power that its Liberty gives on the workload
+plus 1.5 mW, the specification's figure per SRAM, which the sign-off tool adds on top. Each
+SRAM therefore counts about 6.1 mW, above the specification's assumption, because the kit's
+view already gives 4.6 mW of internal power at 850 MHz and the tool has no way to replace it.
+The project's own check (``make ir_check``) counts the Liberty's power alone. On the release
+1.0.1 layout (closing sign-off 6) the sign-off tool's check gives 2.78% on VDD at the lane 3
+correlation RAM and 2.41% on VSS at the lane 2 one, and the own check 2.08% and 1.80% at the
+same SRAMs. The tool's figures are higher by 4.9 mV on VDD and 4.3 mV on VSS, which we take to
+come mostly from the 12 mW that it adds over the eight SRAMs, since the two analyses also model
+the grid in their own ways. The VDD margin is then 1.6 mV, so any later change near an SRAM (a cell, a strap
+or a via over it) must run the IR check again before it is released.
+
 Clock tree
 ----------
 

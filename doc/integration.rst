@@ -187,12 +187,15 @@ is one flat level, the whole 3% belongs to it and there is no inner level to sha
 and the DSP's grid must bring the supply to the M9 pins within what is left of the chip's own
 budget.
 
-The slice draws an estimated 71.0 mW at TT on the workload, 36.7 mW of it in the SRAMs, so
-about 101 mA per rail at 0.7 V (closing sign-off 5, commit ``5bfa7c9``, release 1.0). On that
-layout the project's IR check found a static drop of 2.08% on ``VDD`` and 1.80% on ``VSS``,
-worst at the correlation RAM of lane 3, so the slice fits its share with about 6 mV to spare.
-Both drop figures and the power are estimates, because the SRAMs have a typical Liberty view
-only, and the sign-off tool's own IR check did not run (see `Open items`_).
+The slice draws an estimated 83.0 mW at TT on the workload, 48.7 mW of it in the SRAMs, so
+about 119 mA per rail at 0.7 V (closing sign-off 6, release 1.0.1). The SRAMs count the power
+of their Liberty view plus the specification's 1.5 mW each, about 6.1 mW per SRAM. The
+sign-off tool's static drop on that layout is 2.78% on ``VDD``, at the correlation RAM of lane
+3, and 2.41% on ``VSS``, at that of lane 2, so the slice uses its share with 1.6 mV to spare on
+``VDD``. The project's own check, which counts the Liberty's power alone, gives 2.08% and
+1.80%. Both drop figures and the power are estimates, because the SRAMs have a typical Liberty
+view only. The DSP's grid must therefore bring the supply to the M9 pins without leaning on the
+slice's margin, and a change near an SRAM needs a new IR check.
 
 The ring
 ========
@@ -203,6 +206,8 @@ hop count, so the frame returns to the host after 36 ring cycles, with a hop cou
 (k - 36) modulo 256 and, for a read, the register value in its data byte. Frames must be
 separated by at least one idle ring cycle. The host reads the counters in three steps: write
 ``SNAPSHOT``, poll ``STATUS`` until ``SNAPSHOT_BUSY`` is 0, then read the nine counter bytes.
+A chain of three slices (first, middle and last) is simulated by ``make ring_chain``, with
+frames addressed to each slice and past the chain, and each byte checked on every link.
 
 Bring-up
 --------
@@ -229,6 +234,16 @@ its owner before tape-out:
 
 For example, a clean symbol whose phase advanced by 90 degrees (d = 1, bits 01) gives a
 positive left LLR and a negative right LLR.
+
+From release 1.1 the sign is a ring field, so the decoder's convention can be met without a
+new layout. If the decoder wants a positive LLR to favour 1, the ring host sets
+``CONTROL.LLR_NEGATE`` (bit 1 of address 0x00) in every slice, for example by writing 0x03
+to ``CONTROL`` at bring-up in place of 0x01. ``CONTROL`` holds the enable in bit 0, so any later
+write of ``CONTROL`` must carry bit 1 as well. A ring reset clears the bit, and a core reset
+leaves it. All four lanes of a slice switch at one window boundary within 200 ns of the write,
+and no LLR shows the old sign after one has shown the new, so the host can also change it
+during traffic. The saturation counter and flags do not depend on the sign. Release 1.0.1
+reads 0 in the bit and ignores writes to it.
 
 Segments
 ========
@@ -376,10 +391,9 @@ of the derate alone, and it is what the DSP's own derate on the model must cover
 Open items
 ==========
 
-The slice is not signed off. Release 1.0 (closing sign-off 5, commit ``5bfa7c9``) passed
-every check that the sign-off tool could run, 25 in all. The power and IR checks refuse the
-locked SRAM power of zero, and the mutant bar is missed on survivors that the tool's proof
-cannot settle, so these stay open. These items and estimates come with the views:
+The slice is not signed off. Release 1.0.1 (closing sign-off 6) passed every check of the
+sign-off tool but the mutant bar, which is missed on survivors that the tool's proof cannot
+settle. These items and estimates come with the views:
 
 .. list-table::
    :header-rows: 1
@@ -388,25 +402,22 @@ cannot settle, so these stay open. These items and estimates come with the views
    * - Item
      - State
    * - static IR drop
-     - 2.08% on ``VDD`` and 1.80% on ``VSS`` against the 3% share from the project's check
-       (estimate); the sign-off tool's check did not run
+     - 2.78% on ``VDD`` and 2.41% on ``VSS`` against the 3% share in the sign-off tool's check
+       (estimate), with 1.6 mV of margin on ``VDD``
    * - timing model
      - no OCV derate, so the DSP applies its own (see `Hand-off views`_); clock-to-output
        holds the latest arrival only
    * - SRAM views
-     - typical only, so every path through an SRAM, the power (71.0 mW at TT, 36.7 mW in the
+     - typical only, so every path through an SRAM, the power (83.0 mW at TT, 48.7 mW in the
        SRAMs) and the IR drop are estimates
    * - SRAM layout
      - the eight SRAMs are empty cells in the GDS, and the tape-out merge must supply them
    * - LLR convention
      - to be confirmed with the owner of the SD-FEC decoder
-   * - ring chain
-     - hop counts are simulated on one slice, and a chain of two or more slices on the ring
-       has not been simulated
    * - segment length
      - at least 600 symbols at the 2% overlap, an assumption about the equalizer that the
        slice does not check
    * - mutants
      - 22 of 30 caught over all modules (bar 85%), 16 of 20 in control; seven survivors are
-       output-equivalent and left undecided by the tool's proof, and one needs 2^28 saturated
-       LLRs
+       output-equivalent and left undecided by the tool's proof, and the project's unit tests
+       catch each of them; one needs 2^28 saturated LLRs

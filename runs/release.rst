@@ -1,4 +1,43 @@
-===========
+========
+Releases
+========
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit ``7287c88`` (local tag ``v1.0.1``). Its build is closing sign-off 6,
+one ``make signoff`` from a fresh clone of that commit with an empty build folder, run through
+on 8 threads in 3 h 27 min on a shared machine (record *Closing sign-off*). It differs from
+release 1.0 in the locked SRAM power of the limits (the specification's 1.5 mW per SRAM in
+place of 0.0, which the power and IR checks refused), in the tests that stand in for the mutant
+survivors, in the three-slice ring test and in the records. Its layout is that of release 1.0,
+byte for byte.
+
+``make signoff`` ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF OPEN msdd_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` on the same build, from a clone of ``7287c88`` of its own and with its
+own output folder, ended with exit status 1:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2622 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL msdd_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Only the mutant bar fails, on the eight survivors of release 1.0: seven output-equivalent ones
+that the tool's proof leaves undecided, each caught by an own unit test, and one that needs
+2^28 saturated LLRs. Release 1.0.1 is therefore not signed off either.
+
+The record check passed with 19 figures. ``power_mw`` (83.0007 mW) had been written back into
+``runs/signoff.csv`` before the run by ``signoff run --only lock,power --record`` on the build
+of closing sign-off 5, which has the same layout, and the release run measured the same value.
+No second ``--record`` run was made, since no figure moved.
+
 Release 1.0
 ===========
 
@@ -9,7 +48,7 @@ records and documents only, and change no file that the flow, the testbench or t
 configuration reads, except ``runs/signoff.csv`` and ``signoff/pending`` as described below.
 
 Verdicts
-========
+--------
 
 Both verdicts are given as the tool printed them. ``make signoff`` ran ``signoff run`` with the
 open items of ``signoff/pending`` and ended with exit status 0:
@@ -35,7 +74,7 @@ is the best routed database of the slice, handed over with the open items of
 ``signoff/pending`` and the integration notes.
 
 Record
-======
+------
 
 ``signoff run --record`` on the same build, from another clone of ``5bfa7c9``, wrote
 ``runs/signoff.csv`` anew. It left out ``power_mw``, which the power check cannot measure while
@@ -74,14 +113,14 @@ and ``signoff/pending`` without the record row, then passed the record check (37
    SIGNOFF OPEN msdd_slice (not signed off): 26 passed; open: mutants, power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Hand-off views
-==============
+--------------
 
 ``make views`` built the views in closing sign-off 5, and ``make views_check`` read them back
 (record *Hand-off views read back*). Every view was read and the 37 port figures of the SS
 Liberty lie within 4.4 ps of the slice's own timing under the same constraints.
 
 Not done
-========
+--------
 
 The release was not built a second time from a clean checkout of a commit that carries these
 records. Since the flow inputs did not change, such a run would repeat closing sign-off 5,

@@ -339,3 +339,48 @@ column.
      - 0
      - 9,821.9 um² of cells, 56.3%
      - ``release.rst``
+   * - power and IR on closing sign-off 5
+     - ``f4b718a`` with the new limits
+     - ``signoff run --only lock,power,ir`` on the build of closing sign-off 5 with the SRAM
+       power of 1.5 mW: both pass, 83.0 mW, 2.78% / 2.41%; then ``--only lock,power --record``
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``signoff_closing.rst``
+   * - closing sign-off 6
+     - ``7287c88``
+     - ``make signoff`` from a clean checkout, run through: SIGNOFF OPEN, 28 checks pass, only
+       the mutants open; own checks pass; layout equal to closing sign-off 5
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``signoff_closing.rst``
+   * - release 1.0.1
+     - ``7287c88``
+     - ``signoff run --release`` on the build of closing sign-off 6: SIGNOFF FAIL on the mutants
+       alone, 28 checks pass
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``release.rst``
+   * - LLR sign ECO trial
+     - ``421b749``
+     - the ECO stage on the routed database of closing sign-off 5 (equal to release 1.0.1), no
+       repair round, then ``make eco_signoff``: SIGNOFF FAIL on slack (hold), clocks (slew at
+       two new flops) and record; equivalence, frozen, crossings, gate-level simulation pass
+     - +131.5
+     - 0
+     - -13.2
+     - 0
+     - 0
+     - 9,842.2 um² of cells, 176 cells added
+     - ``eco.rst``

@@ -472,3 +472,86 @@ signed off, since only SIGNOFF PASS is.
    * - run time
      - 3 h 6 min
      - 2 h 52 min
+
+Closing sign-off 6 (release 1.0.1)
+==================================
+
+The limits now count each SRAM at its Liberty power plus the specification's 1.5 mW, which the
+power and IR checks accept. Before the run, ``signoff run --only lock,power,ir`` on the build of
+closing sign-off 5 passed both with the new limits, so their pending rows were taken out, and
+``signoff run --only lock,power --record`` put ``power_mw`` back into ``runs/signoff.csv``
+(83.0007 mW). Commit ``7287c88`` also adds the forward and engine unit tests, the unit mutant
+target and the three-slice ring test, none of which the flow reads.
+
+A fresh clone of ``7287c88`` with an empty build folder ran ``make signoff`` on 8 threads from
+13:02, without a restart or a pulled commit, while other work shared the machine (the CI check
+of ``421b749`` on 4 threads, and short ECO tests). Detailed route took 73 min against 55 in
+closing sign-off 5 for that reason. Every database from synthesis to ``9_final.odb``, the DEF
+and the netlist came out byte for byte equal to those of closing sign-off 5, so the layout of
+release 1.0.1 is that of release 1.0, and the ECO did the same as before:
+
+.. code-block:: text
+
+   before 8_eco_1: setup 1.055872056454632e-10 hold 3.598926712200523e-12 slew 3 capacitance 0
+   slew buffer eco_slew_buffer_8293 on _035134_, driven by _082187_
+   slew buffer eco_slew_buffer_8294 on _005315_, driven by u_scale_crossing.scale\[6\]_reg
+   PASS  power        4 of 4 items passed, 1097 s
+   PASS  ir           2 of 2 items passed, 1630 s
+   OPEN  mutants      1 of 2 items passed, 2544 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN msdd_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but the mutant bar passed. Power is 83.0 mW at TT on the workload, 48.7 mW of it in
+the SRAMs (36.7 mW of Liberty power and 12 mW added by the limits). The static drop is 2.78%
+on VDD (19.4 mV at ``u_engine3.u_corr_ram``) and 2.41% on VSS (16.9 mV at
+``u_engine2.u_corr_ram``), 1.6 mV under the limit on VDD. The project's own IR check, which
+counts the Liberty power alone, gave 2.08% and 1.80% on the same layout and at the same SRAMs,
+so the tool's figures are 4.9 and 4.3 mV higher. Most of that should be the 1.5 mW that the
+tool adds to each SRAM, though the two analyses also model the grid differently, and that
+split was not measured. The
+mutant verdicts are those of closing sign-off 5, survivor for survivor, and the new unit tests
+catch every output-equivalent survivor when applied by hand.
+
+.. list-table:: Closing sign-off 5 and 6
+   :header-rows: 1
+
+   * - Figure
+     - Closing sign-off 5 (``5bfa7c9``)
+     - Closing sign-off 6 (``7287c88``)
+   * - verdict
+     - OPEN (power, IR, mutants, record)
+     - OPEN (mutants)
+   * - setup at SS, functional and shift; hold at FF, at SS
+     - +131.9 ps, +797.3 ps; +6.4 ps, +17.1 ps
+     - the same
+   * - power at TT on the workload
+     - 71.0 mW computed, then refused
+     - 83.0 mW, 48.7 mW in the SRAMs
+   * - static IR drop, VDD / VSS (sign-off tool)
+     - refused
+     - 2.78% / 2.41% (estimate)
+   * - static IR drop, VDD / VSS (own check, Liberty power only)
+     - 2.08% / 1.80%
+     - 2.08% / 1.80%
+   * - run time
+     - 2 h 52 min
+     - 3 h 27 min, on a shared machine
+
+It ended at 16:30 with exit status 0. The stages from synthesis to the views took 2 h 24 min
+(detailed route 73 min, the first ECO round 39 min, the tree 7 min), the ``signoff run`` on 4
+jobs 42 min and the own checks about 21 min. The own checks all passed and each failed on its planted fault, the new ones
+among them:
+
+.. code-block:: text
+
+   UNIT PASS                          (state update, backward unit, forward unit, engine)
+   mutant_04_warmup_valid_inverted: caught by engine
+   mutant_26_warmup_valid_stuck_low: caught by engine
+   mutant_12_segment_alpha_128: caught by forward
+   RING CHAIN PASS                    (RING CHAIN FAIL on the planted hop-count fault)
+   FOURSTATE PASS: 1484 samples, 505 LLR cycles, no unknown control output
+   SCAN SHIFT PASS: 8 chains flushed over 1386 cycles
+   SLVT SHARE PASS: 0.00% of cells (limit 25%)
+   CLOCK REPORT PASS (func SS), (func FF), (shift SS), (shift FF)
+   IR DROP PASS: VDD 2.08% (limit 3%)
+   IR DROP PASS: VSS 1.80% (limit 3%)

@@ -12,21 +12,21 @@ OpenROAD Tcl flow.
 
 ![Routed slice: flops of lanes 0 to 3 in red, green, blue and amber, pass-through columns in black, ring logic in magenta, other cells in light grey, SRAMs in dark grey](runs/signoff/final.png)
 
-The routed slice of release 1.0, from closing sign-off 5 (commit `5bfa7c9`), 118.9 um wide
-and 190.1 um tall. The repeater column of the pass-through bus stands in black at mid-width.
+The routed slice of releases 1.0 and 1.0.1, whose layouts are byte for byte the same (closing
+sign-offs 5 and 6), 118.9 um wide and 190.1 um tall. The repeater column of the pass-through
+bus stands in black at mid-width.
 
 ## Targets and results
 
-The design is **not signed off**. Closing sign-off 5, one uninterrupted `make signoff` from a
-clean checkout of commit `5bfa7c9` (RTL of `51da086`), gave SIGNOFF OPEN: all 25 checks that
-the sign-off tool could run passed, and only four items stand open, each on a `tool:` row of
-`signoff/pending` (power, IR drop, mutants and the record). The project's own checks all
-passed, IR drop among them, and each failed on its planted fault. Only SIGNOFF PASS counts as
-signed off, and `signoff run --release` on the same build gave SIGNOFF FAIL on those four
-items. Figures that rest on the typical-only SRAM views (paths through an SRAM, power, IR
-drop) are estimates.
+The design is **not signed off**. Closing sign-off 6, one uninterrupted `make signoff` from a
+clean checkout of commit `7287c88` (release 1.0.1, RTL of `51da086`), gave SIGNOFF OPEN: 28
+checks passed, power and IR drop among them, and only the mutant bar stands open, on its
+`tool:` row of `signoff/pending`. The project's own checks all passed and each failed on its
+planted fault. Only SIGNOFF PASS counts as signed off, and `signoff run --release` on the same
+build gave SIGNOFF FAIL on the mutants alone. Figures that rest on the typical-only SRAM views
+(paths through an SRAM, power, IR drop) are estimates.
 
-The figures below come from closing sign-off 5 (`runs/signoff_closing.rst`) unless a row names
+The figures below come from closing sign-off 6 (`runs/signoff_closing.rst`) unless a row names
 another run.
 
 | Target | Requirement | Measured | Status |
@@ -44,23 +44,62 @@ another run.
 | Outline | 1.6 times as tall as wide, frozen at 22,603 um² | 118.908 x 190.080 um die, 1.5985, 22,602 um² | met |
 | Scan | 8 balanced chains, clock gates on `scan_en` | 1 x 1,130 and 7 x 1,129 flops, every chain flushed in the final netlist | met |
 | SLVT share | at most 25% of cells | 0% | met |
-| Static IR drop | at most 3% per rail | sign-off check refuses the locked SRAM power; own `make ir_check`: 2.08% on VDD, 1.80% on VSS | met by the own check (estimate); `tool:` row |
+| Static IR drop | at most 3% per rail, 1.5 mW per SRAM | 2.78% on VDD, 2.41% on VSS (sign-off tool, each SRAM at its Liberty power plus 1.5 mW); own `make ir_check` with the Liberty power alone 2.08% and 1.80% | met (estimate), 1.6 mV of margin on VDD |
 | Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations, DRC and LVS pass | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 22 of 30, 16 of 20; seven survivors are output-equivalent and undecided by the tool's proof | `tool:` row |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 22 of 30, 16 of 20; seven survivors are output-equivalent and undecided by the tool's proof, and an own unit test catches each of them | `tool:` row |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Size | about 50,000 cells (estimate) | 61,367 cells at N = 8 | above the estimate, with N at its smallest accepted value |
-| Power | none stated | 71.0 mW at TT on the workload, 36.7 mW of it in the SRAMs (computed by the sign-off tool before it refused the SRAM power) | estimate |
-| Sign-off | SIGNOFF PASS in both modes | OPEN: 25 checks pass; power, IR, mutants and record open on `tool:` rows; `--release` FAIL on the same four | not signed off |
+| Power | none stated | 83.0 mW at TT on the workload, 48.7 mW of it in the SRAMs | estimate |
+| Sign-off | SIGNOFF PASS in both modes | OPEN: 28 checks pass, mutants open on a `tool:` row; `--release` FAIL on the mutants | not signed off |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `5bfa7c9` (local tag `v1.0`), built and judged by closing sign-off 5.
-`make signoff` gave SIGNOFF OPEN with exit status 0, and `signoff run --release` on its build
-gave SIGNOFF FAIL, because the release allows no open item. The hand-off views come from that
-build and were read back (`runs/views_readback.rst`), and `runs/release.rst` records both
-verdicts and the figures written by `signoff run --record`. Later commits change records and
-documents only.
+| Release | Commit | Build | `make signoff` | `signoff run --release` |
+|---|---|---|---|---|
+| 1.0 | `5bfa7c9` (tag `v1.0`) | closing sign-off 5 | OPEN: power, IR, mutants, record | FAIL: mutants, power, IR, record |
+| 1.0.1 | `7287c88` (tag `v1.0.1`) | closing sign-off 6 | OPEN: mutants | FAIL: mutants |
 
+Release 1.0.1 differs from 1.0 in the locked SRAM power of the limits, which the power and IR
+checks accept, in tests and in records. Its layout is that of 1.0, byte for byte. Each build
+is one `make signoff` from a fresh clone of its commit with an empty build folder, and
+`runs/release.rst` records both verdicts of each as the tool printed them. The hand-off views
+come from those builds (`runs/views_readback.rst`). Later commits change records, documents
+and the ECO below, never the release's RTL, testbench, vectors, flow or sign-off configuration.
+
+### Release 1.1, the LLR sign ECO (in progress)
+
+Release 1.1 adds `CONTROL.LLR_NEGATE`, a ring field that negates every LLR, so that the SD-FEC
+decoder's convention can be chosen without a new layout. It goes into the release 1.0.1 layout
+as a functional ECO (`eco/`), without moving any cell of that layout. The RTL and test changes
+are a patch that make applies to a copy, so `make` still rebuilds release 1.0.1 from the same
+checkout, and the ECO has its own sign-off configuration (`signoff/msdd_slice_llr_negate.toml`)
+with a `[frozen]` table against the release's final database. The patched testbench passes
+all eleven runs, and `make ci` runs it.
+
+Release 1.1 has not been released. One trial of the ECO stage ran on the release layout (the
+build of closing sign-off 5, which equals that of 1.0.1 byte for byte), and its sign-off is
+described in `runs/eco.rst`.
+
+![Release layout with the LLR sign ECO: its 176 cells marked in cyan](runs/eco/final.png)
+
+| Figure | Release 1.0.1 | ECO trial |
+|---|---|---|
+| cells added, removed, resized, moved (frozen check) | | 176 (152 patch cells, 11 scan flops, 13 hold buffers), 0, 0, 0; 761 fillers taken out under the new cells |
+| nets rerouted (frozen check) | | 411 |
+| setup at SS | +131.9 ps | +131.5 ps |
+| hold at FF | +6.4 ps | -13.2 ps at a new flop's scan input, 3 endpoints miss |
+| clock pin slew at TT | 31.7 ps | 71.7 ps at two new flops of lane 2 |
+| static IR drop VDD / VSS | 2.78% / 2.41% | 2.78% / 2.41% |
+| scan chains | 1 x 1,130, 7 x 1,129 | 4 x 1,130, 4 x 1,131, all flushed |
+| sign-off | OPEN (mutants) | FAIL: slack, clocks, record; equivalence, frozen, crossings, gate-level simulation, DRC, LVS and IR pass |
+
+The trial missed hold at three of the new flops' inputs by up to 13.2 ps, because the ECO's
+hold fix before detailed routing read global route estimates that came out up to 23 ps
+optimistic, and its repair round stopped on a buffer that it could not place in front of a
+locked cell. Two new flops placed by their data pins broke the clock slew limit. The scripts
+have since changed (a 35 ps aim before routing, a repair that buffers only the ECO's own pins,
+and each new flop placed beside the register whose clock it shares), and the ECO needs its
+next full run, then the release run of 1.1 from a clean checkout.
 
 ## RTL freeze
 
@@ -76,33 +115,25 @@ grid), derived in the specification's section Floorplan.
 
 Closed: the specification and interface with the ring register map, the integration notes,
 the reference model, the full RTL at N = 8, the testbench with its ten runs, coverage in CI,
-the constraints for both modes, the flow from synthesis through scan insertion, floorplan,
-power grid, placement, clock tree, routing, two ECO rounds, fill and GDS, the hand-off views
-and their read-back, and the project's own checks, each seen to fail on a planted fault
-(`make check_faults`).
+unit tests of the state-metric units and one engine, a three-slice ring test, the constraints
+for both modes, the flow from synthesis through scan insertion, floorplan, power grid,
+placement, clock tree, routing, two ECO rounds, fill and GDS, the hand-off views and their
+read-back, power and static IR drop in the sign-off tool, and the project's own checks, each
+seen to fail on a planted fault (`make check_faults`).
 
-Open, each in `signoff/pending` on a `tool:` row, where the sign-off tool itself cannot judge
-the slice:
+Open, in `signoff/pending` on a `tool:` row:
 
-- Power and IR drop: the sign-off tool refuses the locked SRAM power of 0.0 mW, which the
-  specification's limits set because the SRAM Liberty already gives each SRAM 4.6 mW. It was
-  tried again in closing sign-offs 4 and 5 and refused again. `make ir_check`, the project's
-  static IR analysis with the M9 pins as sources, stands in and passes (2.08% and 1.80%,
-  estimate). No own check stands in for power, since the specification sets no power limit.
 - Mutants: 22 of 30 over all modules. The tool's proof stops at a CPU limit that `patience`
-  does not raise, so seven output-equivalent survivors in the backward units and the α store
-  stay in the count. The backward unit test (`make units`) stands in for those it reaches (0,
-  22, 24, 30). The eighth survivor needs 2^28 saturated LLRs.
-
-The record item failed under `--release` on the power figure of the old `runs/signoff.csv`.
-`signoff run --record` on the same build has since written the file without it, and its
-pending row was taken out. A full `signoff run` on the same build with the new file then gave
-SIGNOFF OPEN with 26 checks passing and only power, IR and mutants open (`runs/release.rst`).
+  does not raise, so seven output-equivalent survivors in the backward units, the warm-up
+  input and the α store stay in the count. Own unit tests stand in and fail on each of the
+  seven when it is applied by hand (`make units`, `make unit_mutants`): the backward unit test
+  on 0, 22, 24 and 30, the engine test on 4 and 26, the forward test on 12. The eighth
+  survivor, 7, needs 2^28 saturated LLRs and has no stand-in.
 
 Integration also inherits the items of the integration notes' section *Open items*: the SRAMs
-are empty cells in the GDS, their views are typical only, the LLR convention is still to be
-confirmed with the SD-FEC decoder, a chain of slices on the ring has not been simulated, and
-the segment length is an assumption about the equalizer.
+are empty cells in the GDS, their views are typical only, the IR drop leaves 1.6 mV of margin
+on VDD, the LLR convention is still to be confirmed with the SD-FEC decoder (release 1.1 makes
+it a ring field), and the segment length is an assumption about the equalizer.
 
 ## Building
 
@@ -114,10 +145,12 @@ specification's limits in `signoff/msdd_slice.limits.toml`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage, mutants, unit tests, four-state run, the flow through placement with its floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: testbench, coverage, mutants, the ECO's testbench, unit tests and their mutants, the ring chain, four-state run, the flow through placement with its floorplan check, and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run` over every check, and the project's own checks, each also on a planted fault |
 | `make bench` | the testbench runs on the RTL through `signoff` |
-| `make units` | unit tests of the backward unit and the state-metric update against the model |
+| `make units` | unit tests of the state-metric update, the backward and forward units and one engine against the model |
+| `make unit_mutants` | three sign-off mutant survivors applied by hand, each of which its unit test must catch |
+| `make ring_chain` | three slices on one ring (`make ring_chain_fault`: the same on a planted hop-count fault, which must fail) |
 | `make vectors` | the testbench vectors from the reference model |
 | `make place` | synthesis, scan swap, floorplan, power grid, scan stitching and placement |
 | `make route`, `make eco`, `make gds` | clock tree, global and detailed route, the ECO on the routed database, fill, extraction and GDS |
@@ -126,17 +159,22 @@ specification's limits in `signoff/msdd_slice.limits.toml`.
 | `make ir_check` | static IR drop of the final layout from the sign-off run's instance power |
 | `make check_floorplan` | the floorplan and scan targets on the placed database |
 | `make check_faults` | each own check on a copy of its input with a planted fault |
+| `make eco_bench` | the LLR sign ECO's testbench on the patched copy of the RTL, through `signoff` |
+| `make eco_layout`, `make eco_views` | the LLR sign ECO on the released layout in `build/eco`, to GDS and views |
+| `make eco_signoff` | `signoff run` on the ECO's configuration and the own checks on its layout |
 
 Each stage writes its checkpoint under `build/flow/`, and make restarts from the stage whose
 inputs changed. Every stage runs on `THREADS` threads (default 8). On 8 threads a build
-repeats exactly: closing sign-offs 4 and 5, from clean checkouts of two commits whose flow
-differs only in the ECO, gave byte for byte the same databases through detailed route. From a
-clean checkout, `make signoff` took 2 h 52 min on this 15-core machine in closing sign-off 5:
-2 h 0 min for the flow to GDS and views on 8 threads (detailed route 55 min, the first ECO
-round 39 min), 36 min for `signoff run` on 4 jobs, and 16 min for the own checks
+repeats exactly: closing sign-offs 5 and 6, from clean checkouts of two commits with the same
+flow, gave byte for byte the same databases from synthesis to the final layout. From a clean
+checkout, `make signoff` took 2 h 52 min on this 15-core machine in closing sign-off 5 with
+the machine to itself: 2 h 0 min for the flow to GDS and views on 8 threads (detailed route 55
+min, the first ECO round 39 min), 36 min for `signoff run` on 4 jobs, and 16 min for the own
+checks. Closing sign-off 6 took 3 h 27 min while other runs shared the machine
 (`runs/signoff_closing.rst`).
-`make ci` took 18 min 27 s on a clean checkout of `2db27c5` with an empty HOME and 4 threads.
-`.ci/run` calls it.
+`make ci` passed in 18 min 44 s on a clean checkout of `d6acd77` with an empty HOME and 4
+threads, beside an ECO route on 4 more threads (23 min 26 s at `421b749` beside the detailed
+route of closing sign-off 6). `.ci/run` calls it.
 
 ## Layout of the repository
 
@@ -149,6 +187,7 @@ round 39 min), 36 min for `signoff run` on 4 jobs, and 16 min for the own checks
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the synthesis and physical design scripts, one per stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of the release and of the ECO, the specification's limits and the open items |
+| `eco/` | the LLR sign ECO: the RTL and test patch, its vectors, design description and stage scripts |
 | `doc/` | specification, interface, integration notes, verification plan and design review |
 | `runs/` | the runs table, run records and layout pictures |
