@@ -38,6 +38,10 @@ The record check passed with 19 figures. ``power_mw`` (83.0007 mW) had been writ
 of closing sign-off 5, which has the same layout, and the release run measured the same value.
 No second ``--record`` run was made, since no figure moved.
 
+The hand-off views of the build were not read back with ``make views_check``. Their LEF,
+netlist and both Liberty files equal those of release 1.0 byte for byte, the SPEF differs only
+in its ``*DATE`` line, and the GDS differs in 462 bytes, which were not traced.
+
 Release 1.0
 ===========
 

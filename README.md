@@ -63,7 +63,10 @@ Release 1.0.1 differs from 1.0 in the locked SRAM power of the limits, which the
 checks accept, in tests and in records. Its layout is that of 1.0, byte for byte. Each build
 is one `make signoff` from a fresh clone of its commit with an empty build folder, and
 `runs/release.rst` records both verdicts of each as the tool printed them. The hand-off views
-come from those builds (`runs/views_readback.rst`). Later commits change records, documents
+come from those builds. Those of 1.0 were read back (`runs/views_readback.rst`). Those of
+1.0.1 were not read back again: their LEF, netlist and both Liberty files equal those of 1.0
+byte for byte, the SPEF differs only in its date line, and the GDS differs in 462 bytes, which
+were not traced. Later commits change records, documents
 and the ECO below, never the release's RTL, testbench, vectors, flow or sign-off configuration.
 
 ### Release 1.1, the LLR sign ECO (in progress)
