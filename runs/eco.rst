@@ -141,10 +141,13 @@ chain report (four of 1,130 flops and four of 1,131).
 Not done
 ========
 
-- The repair round with the changed ``eco/eco_repair.tcl`` was started on the trial's patched
-  layout, with the old placement of the new flops, and had not finished its detailed route
-  when this record was written. Nothing of it is recorded or signed off, and the changed
-  placement of the new flops has not run through a route.
+- The repair round with the changed ``eco/eco_repair.tcl`` ran on the trial's patched layout,
+  with the old placement of the new flops, in a copy of its build (4 threads). It added 13 hold
+  buffers (36 fillers taken out under them), routed 8 nets again with 0 router violations in
+  67 min, and the flow's finish on its result read +131.1 ps of setup and +5.05 ps of hold.
+  That layout was not signed off, and its two lane 2 flops keep the slew miss, since their
+  placement is the old one. The changed placement of the new flops has not run through a
+  route.
 - No release run of 1.1: one ``make signoff`` from a clean checkout that builds release 1.0.1
   and the ECO and signs off both. ``make signoff`` does not build the ECO yet.
 - The ECO's own checks (scan shift with the ECO's chain report, clock report, IR) ran only as

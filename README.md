@@ -101,8 +101,10 @@ hold fix before detailed routing read global route estimates that came out up to
 optimistic, and its repair round stopped on a buffer that it could not place in front of a
 locked cell. Two new flops placed by their data pins broke the clock slew limit. The scripts
 have since changed (a 35 ps aim before routing, a repair that buffers only the ECO's own pins,
-and each new flop placed beside the register whose clock it shares), and the ECO needs its
-next full run, then the release run of 1.1 from a clean checkout.
+and each new flop placed beside the register whose clock it shares). The changed repair,
+tried on the trial's layout, routed 13 hold buffers clean and the flow's final report then read
++131.1 ps of setup and +5.05 ps of hold, not signed off. The ECO needs its next full run, then
+the release run of 1.1 from a clean checkout, which `make signoff` does not build yet.
 
 ## RTL freeze
 
