@@ -160,11 +160,12 @@ ci_flow: check_backward place check_floorplan
 
 ci: ci_signoff eco_bench units unit_mutants ring_chain ring_chain_fault fourstate fourstate_fault ci_flow ci_early
 
-# Sign-off: the whole flow to GDS, the sign-off command and the project's own checks, each of
-# them also on a faulty copy of its input. Every check runs, and the target fails if any of them
-# failed. The clock report reads the SPEF that finish wrote (ASAP7 has one RC corner).
+# Sign-off of release 1.0.1: the whole flow to GDS, the sign-off command and the project's own
+# checks, each of them also on a faulty copy of its input. Every check runs, and the target fails
+# if any of them failed. The clock report reads the SPEF that finish wrote (ASAP7 has one RC
+# corner).
 SIGNOFF_OUT := build/signoff/msdd_slice
-signoff: gds views
+release_signoff: gds views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory units unit_mutants ring_chain ring_chain_fault fourstate fourstate_fault check_floorplan || status=1; \
@@ -176,7 +177,12 @@ signoff: gds views
 	$(MAKE) --no-print-directory check_faults || status=1; \
 	exit $$status
 
-.PHONY: signoff
+# Both releases: 1.0.1, then the LLR sign ECO on its final database. The ECO stage runs beside
+# the release's checks, and -k lets each side finish when the other fails.
+signoff:
+	$(MAKE) --no-print-directory -k -j2 release_signoff eco_signoff
+
+.PHONY: signoff release_signoff
 
 # LLR sign ECO on the released layout
 include eco/eco.mk

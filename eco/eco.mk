@@ -8,7 +8,7 @@ ECO_CONFIG := signoff/msdd_slice_llr_negate.toml
 ECO_SIGNOFF_OUT := build/signoff/msdd_slice-llr_negate
 ECO_TESTS := tb models tests/cases tests/ring tests/unit tests/fourstate
 
-.PHONY: eco_src eco_synth eco_layout eco_views eco_bench eco_signoff eco_fourstate eco_times
+.PHONY: eco_src eco_synth eco_layout eco_views eco_bench eco_signoff eco_release eco_fourstate eco_times
 
 # Stage logs of the ECO go beside its databases
 $(ECO_DIR)/%: LOG_DIR = $(ECO_DIR)/logs
@@ -104,6 +104,10 @@ eco_signoff: eco_views
 	$(MAKE) --no-print-directory ir_check CHECKS_DB=$(ECO_DIR)/9_final.odb CHECKS_DIR=$(ECO_CHECKS) \
 	  IR_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	exit $$status
+
+# The release bars on the ECO's build, in a folder of their own
+eco_release:
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT)-release
 
 # Four-state run of the patched RTL
 eco_fourstate: $(ECO_SRC)/patched

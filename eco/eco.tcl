@@ -331,14 +331,20 @@ set ::clock_tree_built 1
 read_sdc constraints/msdd_slice.func.sdc
 estimate_parasitics -global_routing
 set flop_names [lmap flop $eco_flops {db_name [lindex $flop 0]}]
+# The database keeps a backslash before each bracket, which an STA pattern in a list must not
+# carry
+set flop_cells [get_cells [lmap name $flop_names {string map {\\ {}} $name}]]
+set successor_pins [get_pins [lmap name $scan_successors {string map {\\ {}} $name/SI}]]
 write_report $report_dir/eco_patch_groute.txt {
   report_worst_slack -max
   report_worst_slack -min
   report_checks -path_delay max -through [get_pins eco_llr_negate_*/*] -group_path_count 3 -digits 1 -format end
-  report_checks -path_delay min -to [get_pins -of_objects [get_cells $flop_names] -filter "direction == input"] \
+  report_checks -path_delay min -to [get_pins -of_objects $flop_cells -filter "direction == input"] \
     -group_path_count 30 -digits 1 -format end
-  report_checks -path_delay min -to [get_pins [lmap name $scan_successors {string cat $name /SI}]] \
-    -group_path_count 20 -digits 1 -format end
+  report_checks -path_delay min -to $successor_pins -group_path_count 20 -digits 1 -format end
+}
+if {[llength $flop_cells] != [llength $flop_names] || [llength $successor_pins] != [llength $scan_successors]} {
+  error "new flops or their scan successors not found in timing"
 }
 # The aim is in ps, the unit of the SDC. Global route estimates read the new flops' scan
 # inputs up to 23 ps better than the extraction after detailed route did in the ECO's first

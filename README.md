@@ -151,7 +151,8 @@ specification's limits in `signoff/msdd_slice.limits.toml`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench, coverage, mutants, the ECO's testbench, unit tests and their mutants, the ring chain, four-state run, the flow through placement with its floorplan check, and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run` over every check, and the project's own checks, each also on a planted fault |
+| `make signoff` | both releases: `make release_signoff` and `make eco_signoff` side by side |
+| `make release_signoff` | release 1.0.1: the whole flow to GDS and the hand-off views, `signoff run` over every check, and the project's own checks, each also on a planted fault |
 | `make bench` | the testbench runs on the RTL through `signoff` |
 | `make units` | unit tests of the state-metric update, the backward and forward units and one engine against the model |
 | `make unit_mutants` | three sign-off mutant survivors applied by hand, each of which its unit test must catch |
@@ -166,7 +167,8 @@ specification's limits in `signoff/msdd_slice.limits.toml`.
 | `make check_faults` | each own check on a copy of its input with a planted fault |
 | `make eco_bench` | the LLR sign ECO's testbench on the patched copy of the RTL, through `signoff` |
 | `make eco_layout`, `make eco_views` | the LLR sign ECO on the released layout in `build/eco`, to GDS and views |
-| `make eco_signoff` | `signoff run` on the ECO's configuration and the own checks on its layout |
+| `make eco_signoff` | the ECO stage on the release's final database, `signoff run` on the ECO's configuration, and the own checks on its layout |
+| `make eco_release` | `signoff run --release` on the ECO's build |
 
 Each stage writes its checkpoint under `build/flow/`, and make restarts from the stage whose
 inputs changed. Every stage runs on `THREADS` threads (default 8). On 8 threads a build
