@@ -1,9 +1,9 @@
-==================
-LLR sign ECO trial
-==================
+=============
+LLR sign ECO
+=============
 
-The ECO stage of release 1.1 (``eco/eco.mk``, scripts of commit ``421b749``) ran once on the
-release layout: the build of closing sign-off 5, whose databases equal those of closing
+The ECO stage of release 1.1 (``eco/eco.mk``) ran twice on the release layout before the
+release run. The first trial (scripts of commit ``421b749``) ran: the build of closing sign-off 5, whose databases equal those of closing
 sign-off 6 (release 1.0.1) byte for byte. It ran on 4 threads from a clone of ``421b749``
 whose ``build/flow`` pointed at that build, with make told not to rebuild the base
 (``make -o build/flow/9_final.odb ... eco_layout eco_views``). This is a trial, not the
@@ -45,8 +45,8 @@ get to the mean of its neighbours, and only the filler under them was taken out.
 route took 66 min (0th iteration 898 violations, then 157, 151, 8 and 0) and 22 GB, about what
 the release's own route takes, since the router reads the whole die.
 
-Timing
-======
+First trial, timing
+===================
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ and ``eco/eco_repair.tcl`` buffers only the ECO's own pins, fails on any miss el
 routes only when it has added a buffer. On the trial's extraction it added 13 buffers, which
 brought every one of those pins to at least 12 ps before routing.
 
-Sign-off of the trial
+First trial, sign-off
 =====================
 
 ``make eco_signoff`` (``signoff run`` on the ECO's configuration on 5 jobs, 37 min, then the
@@ -138,17 +138,112 @@ The own checks on the patched copy and the ECO's layout:
 The scan shift simulation flushed all eight chains of the ECO's final netlist with the ECO's
 chain report (four of 1,130 flops and four of 1,131).
 
-Not done
-========
+Repair on the first trial
+=========================
 
-- The repair round with the changed ``eco/eco_repair.tcl`` ran on the trial's patched layout,
-  with the old placement of the new flops, in a copy of its build (4 threads). It added 13 hold
-  buffers (36 fillers taken out under them), routed 8 nets again with 0 router violations in
-  67 min, and the flow's finish on its result read +131.1 ps of setup and +5.05 ps of hold.
-  That layout was not signed off, and its two lane 2 flops keep the slew miss, since their
-  placement is the old one. The changed placement of the new flops has not run through a
-  route.
-- No release run of 1.1: one ``make signoff`` from a clean checkout that builds release 1.0.1
-  and the ECO and signs off both. ``make signoff`` does not build the ECO yet.
-- The ECO's own checks (scan shift with the ECO's chain report, clock report, IR) ran only as
-  far as the sign-off output below shows.
+The repair round with the changed ``eco/eco_repair.tcl`` ran on the first trial's patched
+layout, with the old placement of the new flops, in a copy of its build (4 threads). It added
+13 hold buffers (36 fillers taken out under them), routed 8 nets again with 0 router
+violations in 67 min, and the flow's finish on its result read +131.1 ps of setup and +5.05 ps
+of hold. That layout was not signed off.
+
+Second trial
+============
+
+The second trial ran the scripts of commit ``27bab5d`` (a 35 ps hold aim before routing, each
+new flop beside the register whose clock leaf it shares, a repair of the ECO's own pins only)
+on the same base, on 8 threads, the thread count of the release's flow. The flops now sit
+beside their clock siblings, and the hold fix on global route added 29 buffers:
+
+.. code-block:: text
+
+   scan chains: 1130 1130 1130 1130 1131 1131 1131 1131 flops
+   hold buffers on global route: 29
+   eco: detailed route done at 1770 s
+   cells added: 192 (11 flops, 152 patch cells, 29 repair cells)
+   fillers removed under them: 813
+   nets touched: 322, wires removed and routed again: 130
+   router DRC violations: 0
+
+   before repair: setup 1.347622569092266e-10 hold 6.288053411296346e-12 slew 0 capacitance 0
+   no repair needed
+
+The detailed route took 24 min on 8 threads (66 min on 4 in the first trial). On the
+extraction that followed, the worst hold of the whole layout was +6.3 ps, above the repair's
+5 ps margin, so the repair round added nothing and did not route. The flow's final report read
++130.4 ps of setup and +6.29 ps of hold.
+
+``signoff run --record`` on the ECO's configuration (4 jobs, 40 min) gave SIGNOFF OPEN with
+28 checks passed and only the mutants open on their ``tool:`` row, and wrote the variant's
+rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 302 s
+   PASS  slack        36 of 36 items passed, 493 s
+   PASS  equiv        6 of 6 items passed, 662 s
+   PASS  clocks       16 of 16 items passed, 1070 s
+   PASS  ir           2 of 2 items passed, 1130 s
+   PASS  gatesim      22 of 22 items passed, 1817 s
+   PASS  drc          3 of 3 items passed, 2012 s
+   OPEN  mutants      1 of 2 items passed, 2399 s
+   SIGNOFF OPEN msdd_slice-llr_negate (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0.1
+     - First trial
+     - Second trial
+   * - cells added, removed, resized, moved
+     -
+     - 176, 0, 0, 0
+     - 192, 0, 0, 0
+   * - nets rerouted
+     -
+     - 411
+     - 411
+   * - setup at SS
+     - +131.9 ps
+     - +131.5 ps
+     - +130.9 ps
+   * - hold at FF / SS
+     - +6.4 / +17.1 ps
+     - -13.2 ps at FF
+     - +6.3 / +16.9 ps
+   * - clock pin slew at TT
+     - 31.7 ps
+     - 71.7 ps
+     - 31.7 ps
+   * - worst data slew at SS
+     - 0.2605 ns
+     -
+     - 0.318 ns at ``eco_llr_negate_212/A1`` (limit 0.32)
+   * - static IR drop VDD / VSS
+     - 2.78% / 2.41%
+     - 2.78% / 2.41%
+     - 2.776% / 2.411%
+   * - power at TT
+     - 83.0 mW
+     - 83.1 mW
+     - 83.05 mW
+   * - cell area
+     - 9,821.9 um²
+     - 9,842.2 um²
+     - 9,843.4 um²
+
+The worst hold of the layout is again the release's own path into the correlation RAM of
+lane 0 (``u_engine0.u_branch_metric.out_seg_start_reg`` to its ``wdata_in[42]``, +6.3 ps at
+FF against +6.4 ps in the release). The new flops' clock pins read no more than the release's
+worst, and port skew stayed at 29 to 30 ps. One patch input, ``eco_llr_negate_212/A1``, has
+2 ps of slew margin at SS. Its net is a released LLR result net, which now drives the patch
+as well as its 32 reorder entries, and it is the closest item to a limit that the ECO made.
+
+The own checks on the second trial's layout and patched copy all passed: unit tests and their
+three mutants, the ring chain (and its planted fault failing), the four-state run, the scan
+shift simulation of all eight chains over 1,387 cycles from the ECO's chain report, the SLVT
+share of 0%, the clock report in both modes at SS and FF (``clk`` at SS: skew 76.3 ps,
+latest arrival 374.9 ps, worst clock pin slew 37.8 ps) and the own IR drop of 2.08% on VDD
+and 1.80% on VSS (estimate).
+

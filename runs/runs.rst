@@ -384,3 +384,15 @@ column.
      - 0
      - 9,842.2 um² of cells, 176 cells added
      - ``eco.rst``
+   * - LLR sign ECO, second trial
+     - ``27bab5d``
+     - the ECO stage on the routed database of closing sign-off 5 on 8 threads, no repair
+       needed, then ``signoff run --record`` on the ECO's configuration: SIGNOFF OPEN, 28
+       checks pass, only the mutants open; own checks pass
+     - +130.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,843.4 um² of cells, 192 cells added
+     - ``eco.rst``
