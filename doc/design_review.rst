@@ -187,7 +187,8 @@ The plan for release 1.1, which makes the LLR sign a ring field and puts it into
 1.0.1 layout as a functional ECO, had the same kind of review against the released
 specification, interface, integration notes and sign-off configuration. The ECO is described
 in *Sumotori-MSDD slice specification*, section *LLR sign*, and in ``eco/``. The state column
-gives what the ECO trial on the release layout showed (run record *LLR sign ECO trial*).
+gives what the release run of 1.1 showed (run records *Closing sign-off*, section *Closing
+sign-off 7*, and *LLR sign ECO*).
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +208,8 @@ gives what the ECO trial on the release layout showed (run record *LLR sign ECO 
      - The field is bit 8 of the held scale word (``scale_held[8]`` to ``scale[8]``), so the
        released constraints and the released crossing entry cover it unchanged.
      - ECO sign-off: crossings, exceptions and sdc; the 1.0.1 rebuild with its SDC unchanged
-     - pass in the trial (crossings 7 of 7, exceptions, sdc) and in closing sign-off 6
+     - pass in the release run of 1.1 (crossings 7 of 7, exceptions, sdc), and the 1.0.1
+       rebuild in the same run equals release 1.0.1 byte for byte
    * - E2
      - New flops hung on the nearest clock leaf can land on a gated engine leaf or the other
        clock. A ring flop in a ``clk`` chain or a split synchronizer breaks shifting and the
@@ -219,9 +221,10 @@ gives what the ECO trial on the release layout showed (run record *LLR sign ECO 
        the stages of a synchronizer. The ECO writes its own chain report.
      - equivalence; the own scan shift simulation on the ECO's final database with that
        report
-     - pass in the trial (chains of 1,130 and 1,131). Two new flops broke the clock slew
-       limit, since they were placed away from their leaf; they now go beside the register
-       whose leaf they share, not yet routed
+     - pass in the release run of 1.1: equivalence 6 of 6, chains of 1,130 and 1,131 all
+       flushed, clock slew at most 31.7 ps at TT. The first trial broke the slew limit at two
+       flops placed away from their leaf, which now go beside the register whose leaf they
+       share
    * - E3
      - The final and output units take a window in reverse order, so a sign applied there
        inside a window shows new, old, then new signs in symbol order.
@@ -241,8 +244,9 @@ gives what the ECO trial on the release layout showed (run record *LLR sign ECO 
        (``set_dont_touch``), skips buffer removal, pin swaps, cloning and threshold swaps, and
        places its buffers the same way.
      - ``frozen`` (placement) with moved and removed counts at zero, fillers aside
-     - pass in the trial (176 added, 0 moved, removed or resized). Its repair round stopped on
-       RSZ-3006 and now buffers the ECO's own pins only; hold missed by 13.2 ps
+     - pass in the release run of 1.1 (192 added, 0 moved, removed or resized, 411 nets
+       rerouted). Hold was met before the repair round, which added nothing. The first trial
+       missed hold by 13.2 ps and its repair stopped on RSZ-3006
    * - E5
      - An ECO configuration that keeps the released design description runs the bench,
        coverage and mutants on the unpatched RTL and tests, CI never applies the patch, and

@@ -221,8 +221,8 @@ pass-through bus runs from the end of the core reset, whatever the ring does.
 LLR convention
 ==============
 
-The SD-FEC decoder must be built to the slice's convention, and this has to be confirmed with
-its owner before tape-out:
+By default the slice uses the convention below. Release 1.1 lets the owner of the SD-FEC
+decoder choose the opposite sign with a ring field, so the decoder can be built either way:
 
 - An LLR is the best metric over the transitions whose bit is 0 minus the best over those whose
   bit is 1, so a positive LLR favours 0.
@@ -235,8 +235,7 @@ its owner before tape-out:
 For example, a clean symbol whose phase advanced by 90 degrees (d = 1, bits 01) gives a
 positive left LLR and a negative right LLR.
 
-From release 1.1 the sign is a ring field, so the decoder's convention can be met without a
-new layout. If the decoder wants a positive LLR to favour 1, the ring host sets
+If the decoder wants a positive LLR to favour 1, the ring host sets
 ``CONTROL.LLR_NEGATE`` (bit 1 of address 0x00) in every slice, for example by writing 0x03
 to ``CONTROL`` at bring-up in place of 0x01. ``CONTROL`` holds the enable in bit 0, so any later
 write of ``CONTROL`` must carry bit 1 as well. A ring reset clears the bit, and a core reset
@@ -391,9 +390,9 @@ of the derate alone, and it is what the DSP's own derate on the model must cover
 Open items
 ==========
 
-The slice is not signed off. Release 1.0.1 (closing sign-off 6) passed every check of the
-sign-off tool but the mutant bar, which is missed on survivors that the tool's proof cannot
-settle. These items and estimates come with the views:
+The slice is not signed off. Release 1.0.1 (closing sign-off 6) and release 1.1 (closing
+sign-off 7, the same layout with the LLR sign ECO) passed every check of the sign-off tool but
+the mutant bar, which is missed on survivors that the tool's proof cannot settle. These items and estimates come with the views:
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +411,6 @@ settle. These items and estimates come with the views:
        SRAMs) and the IR drop are estimates
    * - SRAM layout
      - the eight SRAMs are empty cells in the GDS, and the tape-out merge must supply them
-   * - LLR convention
-     - to be confirmed with the owner of the SD-FEC decoder
    * - segment length
      - at least 600 symbols at the 2% overlap, an assumption about the equalizer that the
        slice does not check

@@ -510,6 +510,14 @@ A sign that crossed outside the held scale word would still pass every run, sinc
 ring are too far apart to force a sign and a scale into one transfer. The crossing check of the
 sign-off tool holds that structure instead.
 
+On the layout, the ECO's sign-off runs the testbench at gate level on the patched synthesis and
+on the ECO's final netlist, proves that netlist equal to the patched RTL's synthesis, and
+checks the ``[frozen]`` table against the release's final database. The own checks run on the
+patched copy (unit tests, unit mutants, ring chain, four-state run) and on the ECO's layout
+(scan shift simulation from the ECO's chain report, SLVT share, clock report, IR drop). In the
+release run of 1.1 every one of them passed (run record *Closing sign-off*, section *Closing
+sign-off 7*).
+
 Design review coverage
 ======================
 

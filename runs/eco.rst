@@ -247,3 +247,32 @@ share of 0%, the clock report in both modes at SS and FF (``clk`` at SS: skew 76
 latest arrival 374.9 ps, worst clock pin slew 37.8 ps) and the own IR drop of 2.08% on VDD
 and 1.80% on VSS (estimate).
 
+Release run
+===========
+
+Closing sign-off 7, one ``make signoff`` from a fresh clone of ``211ba24``, rebuilt the base
+byte for byte and ran the ECO stage on it with the scripts of the second trial (``211ba24``
+changes only a report of ``eco/eco.tcl``, which now finds the bracketed names of two new flops
+and of the scan successors). The patch plan, the patched synthesis and every ECO database
+came out equal to the second trial's, and so did the layout picture, so the figures above are
+the release's. The ECO's ``signoff run`` gave SIGNOFF OPEN with 28 checks passed and the
+mutants and record open, the record because its rows were committed after ``211ba24``, and
+``signoff run --release`` with the rows gave SIGNOFF FAIL on the mutants alone (record
+*Releases*).
+
+The ECO's hand-off views were read back after the run on its build (``make views_check
+BUILD_DIR=build/eco VIEW_CHECK_DIR=build/eco/views VIEW_CHECK_OUT=build/eco/views_check``):
+
+.. code-block:: text
+
+   msdd_slice.lef         OpenROAD  read   MACRO msdd_slice, 118.908 x 190.080 um, 737 pins
+   msdd_slice.v           OpenROAD  read   linked, 74620 cells
+   msdd_slice.spef        OpenROAD  read   annotated, 152 drivers without parasitics
+   VIEWS CHECK PASS: every view read, 37 port figures within 10 ps (worst 4.4 ps)
+
+Not done
+========
+
+- The ECO's worst data slew, 0.318 ns against 0.32 at SS on a released LLR result net that now
+  drives the patch as well, passes with 2 ps to spare. The repair round checks slew but
+  buffers only hold, so a later ECO on this layout that adds load to those nets must watch it.

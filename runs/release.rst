@@ -2,6 +2,52 @@
 Releases
 ========
 
+Release 1.1
+===========
+
+Release 1.1 is commit ``211ba24`` (local tag ``v1.1``). It adds the LLR sign field as a
+functional ECO on the release 1.0.1 layout (record *LLR sign ECO*), and leaves the release's
+RTL, testbench, vectors, flow and sign-off configuration as they were. Its build is closing
+sign-off 7, one ``make signoff`` from a fresh clone of that commit with an empty build folder,
+run through on 8 threads in 3 h 21 min (record *Closing sign-off*). The run rebuilt release
+1.0.1, whose databases came out byte for byte equal to those of closing sign-off 6, signed it
+off, put the ECO on its final database and signed that off. ``make signoff`` ended with exit
+status 0:
+
+.. code-block:: text
+
+   SIGNOFF OPEN msdd_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN msdd_slice-llr_negate (not signed off): 28 passed; open: mutants, record; not applicable: antenna, rebuilt, levels, faults
+
+At ``211ba24`` the ECO had no rows in ``runs/signoff.csv``, so its record check could not run
+and stood open on a pending row of ``signoff/pending``. The second trial of the ECO, on the
+same base with the same scripts and thread count, had already written the rows with
+``signoff run --record``, and commit ``f0d7ad6`` added them and dropped the pending row. The
+trial's final database and that of the release run are equal byte for byte, so the rows belong
+to the release's layout.
+
+``signoff run --release`` on the ECO's build, from a clone of ``6a734f6`` (``211ba24`` with the
+record and its run records) and with its own output folder (``make eco_release``), ended with
+exit status 1:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 251 s
+   PASS  equiv        6 of 6 items passed, 312 s
+   FAIL  mutants      1 of 2 items passed, 2112 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL msdd_slice-llr_negate (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The frozen and equivalence checks pass, and every other check passes as in release 1.0.1. Only
+the mutant bar fails, on the same eight survivors as in release 1.0.1, so release 1.1 is not
+signed off either. No ``signoff run --release`` was made on the rebuilt release 1.0.1 in this
+run, since its database equals that of closing sign-off 6, whose verdict stands above.
+
+The ECO's hand-off views (``build/eco/views``) were built by the run and read back afterwards
+with ``make views_check`` pointed at them: every view was read, and the Liberty's port timing
+lies within 4.4 ps of the flat timing, as for release 1.0 (record *LLR sign ECO*).
+
 Release 1.0.1
 =============
 

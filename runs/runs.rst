@@ -396,3 +396,37 @@ column.
      - 0
      - 9,843.4 um² of cells, 192 cells added
      - ``eco.rst``
+   * - closing sign-off 7, release 1.0.1 rebuilt
+     - ``211ba24``
+     - ``make signoff`` from a clean checkout, run through: the release's layout equal to
+       closing sign-off 6, SIGNOFF OPEN, 28 checks pass, only the mutants open; own checks pass
+     - +131.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,821.9 um² of cells, 56.3%
+     - ``signoff_closing.rst``
+   * - closing sign-off 7, LLR sign ECO
+     - ``211ba24``
+     - the ECO stage in the same ``make signoff`` on the rebuilt release, equal to the second
+       trial: SIGNOFF OPEN, 28 checks pass, mutants and record (no row yet) open; own checks
+       pass
+     - +130.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,843.4 um² of cells, 192 cells added
+     - ``signoff_closing.rst``
+   * - release 1.1
+     - ``6a734f6`` (``211ba24`` with the ECO's record)
+     - ``signoff run --release`` on the ECO's build of closing sign-off 7: SIGNOFF FAIL on the
+       mutants alone, 29 checks pass, record among them
+     - +130.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,843.4 um² of cells, 192 cells added
+     - ``release.rst``

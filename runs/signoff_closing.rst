@@ -555,3 +555,94 @@ among them:
    CLOCK REPORT PASS (func SS), (func FF), (shift SS), (shift FF)
    IR DROP PASS: VDD 2.08% (limit 3%)
    IR DROP PASS: VSS 1.80% (limit 3%)
+
+Closing sign-off 7 (release 1.1)
+================================
+
+Commit ``211ba24`` makes ``make signoff`` build and sign off both releases: ``release_signoff``
+is the former target for release 1.0.1, and ``eco_signoff`` puts the LLR sign ECO on the
+release's final database and signs it off, the two side by side under ``make -k -j2``. Nothing
+that the release's flow, testbench or sign-off configuration reads changed.
+
+A fresh clone of ``211ba24`` with an empty build folder ran ``make signoff`` on 8 threads from
+18:44 to 22:05 (3 h 21 min), without a restart or a pulled commit, and ended with exit status
+0. The second trial of the ECO and a CI check shared the machine for part of it. Every database
+of the release from synthesis to ``9_final.odb``, the DEF and the netlist came out byte for
+byte equal to those of closing sign-off 6, and the ECO's databases equal those of its second
+trial (record *LLR sign ECO*).
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN msdd_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   cells added: 192 (11 flops, 152 patch cells, 29 repair cells)
+   router DRC violations: 0
+   before repair: setup 1.347622569092266e-10 hold 6.288053411296346e-12 slew 0 capacitance 0
+   no repair needed
+   PASS  frozen       5 of 5 items passed, 251 s
+   PASS  equiv        6 of 6 items passed, 312 s
+   OPEN  mutants      1 of 2 items passed, 2132 s
+   OPEN  record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for msdd_slice-llr_negate: run once with --record, and commit it [open: no row yet: ...]
+   SIGNOFF OPEN msdd_slice-llr_negate (not signed off): 28 passed; open: mutants, record; not applicable: antenna, rebuilt, levels, faults
+
+The release's verdict and figures are those of closing sign-off 6: setup +131.9 ps at SS, hold
++6.4 ps at FF, 83.0 mW, 2.78% and 2.41% of static drop. The ECO passed every check that the
+release passes, and the frozen table and equivalence with the patched RTL's synthesis as well.
+Its record check stood open because ``runs/signoff.csv`` had no rows for the ECO at
+``211ba24``. They were added afterwards from the second trial, and ``signoff run --release``
+on this build passed the record check with them (record *Releases*).
+
+.. list-table:: Closing sign-off 7
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (rebuilt)
+     - Release 1.1 (ECO)
+   * - verdict
+     - OPEN (mutants)
+     - OPEN (mutants, record)
+   * - setup at SS; hold at FF, at SS
+     - +131.9 ps; +6.4 ps, +17.1 ps
+     - +130.9 ps; +6.3 ps, +16.9 ps
+   * - clock pin slew at TT; port skew at FF
+     - 31.7 ps; 30.3 ps
+     - 31.7 ps; 30.4 ps
+   * - power at TT on the workload
+     - 83.0 mW
+     - 83.05 mW
+   * - static IR drop, VDD / VSS (sign-off tool, estimate)
+     - 2.776% / 2.411%
+     - 2.776% / 2.411%
+   * - static IR drop, VDD / VSS (own check, estimate)
+     - 2.08% / 1.80%
+     - 2.08% / 1.80%
+   * - cell area, wire length
+     - 9,821.9 um², 355,724 um
+     - 9,843.4 um², 358,425 um
+
+The release's flow to its views took 1 h 52 min (detailed route 55 min, the first ECO round
+34 min), its ``signoff run`` on 4 jobs 38 min, and its own checks followed. The ECO stage
+began when the release's final database was written: patch planning, the patch round with its
+incremental route (32 min), extraction, the repair round that found nothing to do, finish, GDS
+and views took 43 min. The ECO's ``signoff run`` took 36 min and its own checks 11 min. Every
+own check passed on both layouts, the unit tests, their three mutants, the ring chain and the
+four-state run on the checkout for the release and on the patched copy for the ECO. Each of
+the release's checks also failed on its planted fault, and the ring chain failed on its planted
+fault in the patched copy too. The ECO's lines:
+
+.. code-block:: text
+
+   UNIT PASS                          (state update, backward unit, forward unit, engine)
+   mutant_04_warmup_valid_inverted: caught by engine
+   mutant_26_warmup_valid_stuck_low: caught by engine
+   mutant_12_segment_alpha_128: caught by forward
+   RING CHAIN PASS
+   FOURSTATE PASS: 1484 samples, 505 LLR cycles, no unknown control output
+   SCAN SHIFT PASS: 8 chains flushed over 1387 cycles
+   SLVT SHARE PASS: 0.00% of cells (limit 25%)
+   CLOCK REPORT PASS (func SS), (func FF), (shift SS), (shift FF)
+   IR DROP PASS: VDD 2.08% (limit 3%)
+   IR DROP PASS: VSS 1.80% (limit 3%)
+
+The release's lines are those of closing sign-off 6, with the scan shift over 1,386 cycles.

@@ -23,11 +23,13 @@ clean checkout of commit `7287c88` (release 1.0.1, RTL of `51da086`), gave SIGNO
 checks passed, power and IR drop among them, and only the mutant bar stands open, on its
 `tool:` row of `signoff/pending`. The project's own checks all passed and each failed on its
 planted fault. Only SIGNOFF PASS counts as signed off, and `signoff run --release` on the same
-build gave SIGNOFF FAIL on the mutants alone. Figures that rest on the typical-only SRAM views
-(paths through an SRAM, power, IR drop) are estimates.
+build gave SIGNOFF FAIL on the mutants alone. Closing sign-off 7 (release 1.1, commit
+`211ba24`) rebuilt release 1.0.1 byte for byte with the same verdict and signed off the LLR
+sign ECO on it with the same open item (section *Release 1.1* below). Figures that rest on the
+typical-only SRAM views (paths through an SRAM, power, IR drop) are estimates.
 
-The figures below come from closing sign-off 6 (`runs/signoff_closing.rst`) unless a row names
-another run.
+The figures below are those of release 1.0.1 from closing sign-off 6 (`runs/signoff_closing.rst`),
+which closing sign-off 7 repeated, unless a row names another run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
@@ -58,6 +60,7 @@ another run.
 |---|---|---|---|---|
 | 1.0 | `5bfa7c9` (tag `v1.0`) | closing sign-off 5 | OPEN: power, IR, mutants, record | FAIL: mutants, power, IR, record |
 | 1.0.1 | `7287c88` (tag `v1.0.1`) | closing sign-off 6 | OPEN: mutants | FAIL: mutants |
+| 1.1 | `211ba24` (tag `v1.1`) | closing sign-off 7 | 1.0.1 rebuilt: OPEN: mutants; ECO: OPEN: mutants, record | ECO: FAIL: mutants |
 
 Release 1.0.1 differs from 1.0 in the locked SRAM power of the limits, which the power and IR
 checks accept, in tests and in records. Its layout is that of 1.0, byte for byte. Each build
@@ -66,10 +69,14 @@ is one `make signoff` from a fresh clone of its commit with an empty build folde
 come from those builds. Those of 1.0 were read back (`runs/views_readback.rst`). Those of
 1.0.1 were not read back again: their LEF, netlist and both Liberty files equal those of 1.0
 byte for byte, the SPEF differs only in its date line, and the GDS differs in 462 bytes, which
-were not traced. Later commits change records, documents
-and the ECO below, never the release's RTL, testbench, vectors, flow or sign-off configuration.
+were not traced. Release 1.1 keeps the release's RTL, testbench, vectors, flow and sign-off
+configuration as they are and adds the ECO below. Its `make signoff` ran before the ECO's
+figures were in `runs/signoff.csv`, so the ECO's record check stood open on a pending row in
+that run. The next commit added the figures, which the second trial of the ECO had recorded on
+a byte-identical database, and `signoff run --release` from a clone of `6a734f6` passed the
+record check with them.
 
-### Release 1.1, the LLR sign ECO (in progress)
+### Release 1.1, the LLR sign ECO
 
 Release 1.1 adds `CONTROL.LLR_NEGATE`, a ring field that negates every LLR, so that the SD-FEC
 decoder's convention can be chosen without a new layout. It goes into the release 1.0.1 layout
@@ -79,32 +86,36 @@ checkout, and the ECO has its own sign-off configuration (`signoff/msdd_slice_ll
 with a `[frozen]` table against the release's final database. The patched testbench passes
 all eleven runs, and `make ci` runs it.
 
-Release 1.1 has not been released. One trial of the ECO stage ran on the release layout (the
-build of closing sign-off 5, which equals that of 1.0.1 byte for byte), and its sign-off is
-described in `runs/eco.rst`.
+The ECO synthesizes a patch module between cut points of the released netlist, places its
+cells and the new flops on sites that held only filler, splices the flops into the scan chains
+and routes the changed nets incrementally (`runs/eco.rst`). Its release run is closing
+sign-off 7, one `make signoff` from a fresh clone of `211ba24`, which rebuilt release 1.0.1
+byte for byte and put the ECO on it. Both went through `signoff run` and the own checks in that
+run, and `signoff run --release` then ran on the ECO's build (`runs/release.rst`).
 
-![Release layout with the LLR sign ECO: its 176 cells marked in cyan](runs/eco/final.png)
+![Release 1.1: the 192 cells of the LLR sign ECO marked in cyan on the release 1.0.1 layout](runs/eco/final.png)
 
-| Figure | Release 1.0.1 | ECO trial |
+| Figure | Release 1.0.1 | Release 1.1 |
 |---|---|---|
-| cells added, removed, resized, moved (frozen check) | | 176 (152 patch cells, 11 scan flops, 13 hold buffers), 0, 0, 0; 761 fillers taken out under the new cells |
+| cells added, removed, resized, moved (frozen check) | | 192 (152 patch cells, 11 scan flops, 29 hold buffers), 0, 0, 0; 813 fillers taken out under the new cells |
 | nets rerouted (frozen check) | | 411 |
-| setup at SS | +131.9 ps | +131.5 ps |
-| hold at FF | +6.4 ps | -13.2 ps at a new flop's scan input, 3 endpoints miss |
-| clock pin slew at TT | 31.7 ps | 71.7 ps at two new flops of lane 2 |
+| placement, pins, pin order, outline, ports (frozen check) | | 0 changes each |
+| equivalence with the patched RTL's synthesis | | 9,048 registers, 347 outputs, 1,160 macro inputs proved |
+| setup at SS | +131.9 ps | +130.9 ps |
+| hold at FF / SS | +6.4 / +17.1 ps | +6.3 / +16.9 ps |
+| clock pin slew at TT, port skew | 31.7 ps, 30.3 ps | 31.7 ps, 30.4 ps |
+| worst data slew at SS (limit 0.32 ns) | 0.2605 ns | 0.318 ns, at a patch cell's input |
 | static IR drop VDD / VSS | 2.78% / 2.41% | 2.78% / 2.41% |
+| power at TT | 83.0 mW | 83.05 mW |
+| cell area | 9,821.9 um² | 9,843.4 um² |
 | scan chains | 1 x 1,130, 7 x 1,129 | 4 x 1,130, 4 x 1,131, all flushed |
-| sign-off | OPEN (mutants) | FAIL: slack, clocks, record; equivalence, frozen, crossings, gate-level simulation, DRC, LVS and IR pass |
+| sign-off | OPEN (mutants); `--release` FAIL on the mutants | OPEN (mutants, and record before its rows were committed); `--release` FAIL on the mutants |
 
-The trial missed hold at three of the new flops' inputs by up to 13.2 ps, because the ECO's
-hold fix before detailed routing read global route estimates that came out up to 23 ps
-optimistic, and its repair round stopped on a buffer that it could not place in front of a
-locked cell. Two new flops placed by their data pins broke the clock slew limit. The scripts
-have since changed (a 35 ps aim before routing, a repair that buffers only the ECO's own pins,
-and each new flop placed beside the register whose clock it shares). The changed repair,
-tried on the trial's layout, routed 13 hold buffers clean and the flow's final report then read
-+131.1 ps of setup and +5.05 ps of hold, not signed off. The ECO needs its next full run, then
-the release run of 1.1 from a clean checkout, which `make signoff` does not build yet.
+The ECO's hold fix on global route aims every new flop input at 35 ps (29 buffers), and after
+detailed routing the worst hold of the layout was still the release's own path, so the repair
+round added nothing. The worst data slew, 2 ps under the limit, is on a released LLR result
+net that now also drives the patch. Release 1.1 is not signed off, for the same reason as
+1.0.1: the mutant bar, on the same eight survivors in the patched RTL.
 
 ## RTL freeze
 
@@ -126,19 +137,23 @@ placement, clock tree, routing, two ECO rounds, fill and GDS, the hand-off views
 read-back, power and static IR drop in the sign-off tool, and the project's own checks, each
 seen to fail on a planted fault (`make check_faults`).
 
-Open, in `signoff/pending` on a `tool:` row:
+Release 1.1 is closed to the same point: the LLR sign ECO on the release layout passes
+every check but the mutant bar, the frozen and equivalence checks among them.
+
+Open, in `signoff/pending` on a `tool:` row, for both releases:
 
 - Mutants: 22 of 30 over all modules. The tool's proof stops at a CPU limit that `patience`
   does not raise, so seven output-equivalent survivors in the backward units, the warm-up
   input and the α store stay in the count. Own unit tests stand in and fail on each of the
   seven when it is applied by hand (`make units`, `make unit_mutants`): the backward unit test
   on 0, 22, 24 and 30, the engine test on 4 and 26, the forward test on 12. The eighth
-  survivor, 7, needs 2^28 saturated LLRs and has no stand-in.
+  survivor, 7, needs 2^28 saturated LLRs and has no stand-in. The patched RTL of release 1.1
+  draws the same 30 mutants with the same verdicts.
 
 Integration also inherits the items of the integration notes' section *Open items*: the SRAMs
 are empty cells in the GDS, their views are typical only, the IR drop leaves 1.6 mV of margin
-on VDD, the LLR convention is still to be confirmed with the SD-FEC decoder (release 1.1 makes
-it a ring field), and the segment length is an assumption about the equalizer.
+on VDD, and the segment length is an assumption about the equalizer. The LLR convention is no
+longer open from release 1.1, where the decoder's owner sets it in `CONTROL.LLR_NEGATE`.
 
 ## Building
 
@@ -178,10 +193,14 @@ checkout, `make signoff` took 2 h 52 min on this 15-core machine in closing sign
 the machine to itself: 2 h 0 min for the flow to GDS and views on 8 threads (detailed route 55
 min, the first ECO round 39 min), 36 min for `signoff run` on 4 jobs, and 16 min for the own
 checks. Closing sign-off 6 took 3 h 27 min while other runs shared the machine
-(`runs/signoff_closing.rst`).
-`make ci` passed in 18 min 44 s on a clean checkout of `d6acd77` with an empty HOME and 4
-threads, beside an ECO route on 4 more threads (23 min 26 s at `421b749` beside the detailed
-route of closing sign-off 6). `.ci/run` calls it.
+(`runs/signoff_closing.rst`). With the ECO, closing sign-off 7 took 3 h 21 min: the release's
+flow to its views 1 h 52 min, then the ECO stage and its views (43 min, 32 of them in the patch
+round with its incremental route) beside the release's checks, and the ECO's `signoff run` (36 min) and own checks
+(11 min). Closing sign-off 7 and the ECO's second trial gave the same ECO database byte for
+byte, so the ECO stage repeats as well.
+`make ci` passed in 19 min 42 s on a clean checkout of `211ba24` with an empty HOME and 4
+threads, beside an ECO sign-off run and the detailed route of closing sign-off 7. `.ci/run`
+calls it.
 
 ## Layout of the repository
 
