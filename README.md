@@ -198,9 +198,9 @@ flow to its views 1 h 52 min, then the ECO stage and its views (43 min, 32 of th
 round with its incremental route) beside the release's checks, and the ECO's `signoff run` (36 min) and own checks
 (11 min). Closing sign-off 7 and the ECO's second trial gave the same ECO database byte for
 byte, so the ECO stage repeats as well.
-`make ci` passed in 19 min 42 s on a clean checkout of `211ba24` with an empty HOME and 4
-threads, beside an ECO sign-off run and the detailed route of closing sign-off 7. `.ci/run`
-calls it.
+`make ci` passed in 16 min 30 s on a clean checkout of `73874a4` with an empty HOME and 4
+threads, the machine otherwise idle, and in 19 min 42 s on `211ba24` beside an ECO sign-off
+run and the detailed route of closing sign-off 7. `.ci/run` calls it.
 
 ## Layout of the repository
 
