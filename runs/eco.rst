@@ -3,12 +3,12 @@ LLR sign ECO
 =============
 
 The ECO stage of release 1.1 (``eco/eco.mk``) ran twice on the release layout before the
-release run. The first trial (scripts of commit ``421b749``) ran: the build of closing sign-off 5, whose databases equal those of closing
-sign-off 6 (release 1.0.1) byte for byte. It ran on 4 threads from a clone of ``421b749``
-whose ``build/flow`` pointed at that build, with make told not to rebuild the base
-(``make -o build/flow/9_final.odb ... eco_layout eco_views``). This is a trial, not the
-release run of 1.1, which must build the release and the ECO from a clean checkout in one
-``make signoff``.
+release run, both times on the build of closing sign-off 5, whose databases equal those of
+closing sign-off 6 (release 1.0.1) byte for byte. Each trial ran from a clone whose
+``build/flow`` pointed at that build, with make told not to rebuild the base (``make -o
+build/flow/9_final.odb ... eco_layout eco_views``). The first trial ran the scripts of commit
+``421b749`` on 4 threads. The release run, closing sign-off 7, then built the release and the
+ECO from a clean checkout in one ``make signoff``.
 
 Patch
 =====
