@@ -217,7 +217,8 @@ every register and SRAM clock pin:
        number of hold buffers
    * - latest arrival
      - 500 ps
-     - the 5% derate on the unshared part of a 500 ps tree costs up to 25 ps of setup
+     - the 5% derate, late on the launch path and early on the capture path, costs up to 50 ps
+       of setup where two 500 ps paths share nothing
 
 Port timing
 -----------

@@ -89,6 +89,13 @@ Both resets are active low and asynchronous, and the slice synchronizes each in 
 domain. The DSP may drive them from any clock domain, and the pins may fall at any time, in
 either order and with any overlap.
 
+In a four-state gate-level simulation, hold ``rst_n`` low until ``ring_rst_n`` has been sampled
+low at three ``ring_clk`` edges. Otherwise the core side of the scale handshake samples the
+ring's acknowledge while it is still unknown. With some netlists and cell models the unknown
+then stays in the handshake, and ``llr_valid`` and ``llr_data`` are unknown once ``ENABLE`` is
+written. Hardware starts from either order, because the ring reset forces the ring's
+acknowledge low and the handshake then completes.
+
 .. list-table::
    :header-rows: 1
 

@@ -211,9 +211,11 @@ Broken frames
      - returns 0x00
    * - bytes that arrive while the ring is in reset
      - lost; ``ring_out_strobe`` stays low
-   * - the rest of a frame that was cut by a ring reset
-     - dropped, not forwarded; the slice takes a new frame only after it has sampled the strobe
-       low at the second edge that samples ``ring_rst_n`` high or later
+   * - frame that meets a ring reset
+     - Bytes sampled at the first two edges that sample ``ring_rst_n`` low are forwarded as
+       usual. From the third, the rest of the frame is dropped, and a write in it has no effect
+       here. The slice takes a new frame only after it has sampled the strobe low at the second
+       edge that samples ``ring_rst_n`` high or later.
    * - frame during a core reset
      - served as usual; an ``ENABLE`` written to 1 takes effect after the core's reset has
        ended and the core has pulled the scale, within 1 µs
@@ -222,8 +224,8 @@ Registers
 =========
 
 The ring registers live in the ``ring_clk`` domain. A write takes effect at the ring edge
-that follows the frame's data byte, and a read returns the value that the register holds at
-the ring edge that samples the read's data byte. A read that follows a write to the same
+that follows the frame's data byte, and a read returns the value that the register holds just
+before the ring edge that samples the read's data byte. A read that follows a write to the same
 register therefore returns the new value, since the next frame's data byte comes at least
 three ring cycles later. The reset values are those after a ring reset. A core reset does not
 change any ring register. Addresses 0x0D to 0x7F are unmapped.
@@ -280,8 +282,12 @@ change any ring register. Addresses 0x0D to 0x7F are unmapped.
      - 1
      - RO
      - 0
-     - Set at the ring edge that takes a ``SNAPSHOT`` write, cleared after the ring has copied
-       both counters. Writes to ``STATUS`` are ignored.
+     - Set at the ring edge that takes a ``SNAPSHOT`` write and cleared at the seventh ring
+       edge after it, so a read returns 1 up to and including that edge and 0 after it. When a
+       core reset meets the snapshot, the bit clears at the latest at that edge or at the 14th
+       ring edge after the rise of ``rst_n``, whichever is later. Both counts hold over the
+       whole ``ring_clk`` range, and a ring reset that cut the previous snapshot does not
+       lengthen the next. Writes to ``STATUS`` are ignored.
      - 1
    * - 0x02
      - ``STATUS``, bits 7:1
@@ -305,8 +311,8 @@ change any ring register. Addresses 0x0D to 0x7F are unmapped.
      - 0
      - Ring copy of the 40-bit symbol counter at the last completed snapshot. Bits 1:0 always
        read 0, because the counter advances by four symbols per LLR cycle.
-     - previous snapshot until the ring edge that copies the new one, the new snapshot from
-       then on
+     - previous snapshot up to and including the ring edge that copies the new one, the new
+       snapshot after it
    * - 0x09 to 0x0C
      - ``SATURATION_COUNT[31:0]``, least significant byte at 0x09
      - 32
@@ -326,9 +332,10 @@ The counters themselves sit in the core. A core reset clears them, and the ring 
 their values until the next snapshot completes. A ring reset clears the copies.
 
 All 72 counter bits are copied at one ring edge, so while ``SNAPSHOT_BUSY`` is 1 a series of
-counter reads returns bytes of the previous snapshot up to that edge and bytes of the new one
-after it. Nine reads take nine frames, so such a series can mix the two snapshots. The host
-writes ``SNAPSHOT``, waits until ``STATUS`` reads 0 and only then reads the counters.
+counter reads returns bytes of the previous snapshot up to and including that edge and bytes
+of the new one after it. Nine reads take nine frames, so such a series can mix the two
+snapshots. The host writes ``SNAPSHOT``, waits until ``STATUS`` reads 0 and only then reads the
+counters.
 
 Where requests meet
 ===================
@@ -375,6 +382,8 @@ crossing, a reset or the traffic.
        taken and every LLR still in flight is dropped. ``llr_valid`` falls and stays low.
    * - ``CONTROL`` written to 1
      - From one cycle within 1 µs, every valid symbol is taken. The first is a segment start.
+   * - ``CONTROL`` written to set ``ENABLE`` and change ``LLR_NEGATE`` together (release 1.1)
+     - The engines start with the new sign, from their first LLR.
    * - ``CONTROL`` written to the value it holds
      - No effect. The engines neither stop nor restart.
    * - ``CONTROL`` written to 0 and then to 1 in successive frames
@@ -397,13 +406,15 @@ crossing, a reset or the traffic.
      - The core answers no request during its reset and for 64 core cycles after it, so
        ``SNAPSHOT_BUSY`` stays 1 through the reset and the snapshot holds the counts after it.
    * - core reset during a snapshot
-     - A snapshot that the core had not answered completes with the counts after the reset. One
-       that it had answered completes with that answer. None mixes the two.
+     - The snapshot completes with the counts from before the reset if the ring has sampled the
+       core's acknowledge before the reset clears it, and otherwise with the counts after the
+       reset. None mixes the two.
    * - ring reset during a snapshot
-     - Abandoned. ``SNAPSHOT_BUSY`` reads 0 and the counter registers 0. The next snapshot
-       waits until the core has dropped its answer to the abandoned one.
+     - Abandoned. ``SNAPSHOT_BUSY`` reads 0 and the counter registers 0. The core drops its
+       answer within four core cycles of the third edge that samples ``ring_rst_n`` low, before
+       a write after the reset can take effect.
    * - ring reset during a frame
-     - The rest of the frame is dropped, and a write in it has no effect.
+     - As under `Broken frames`_.
    * - ``rst_n`` low while symbols are in flight
      - Every LLR in flight is dropped. ``llr_valid`` is low after the third edge that samples
        ``rst_n`` low.

@@ -276,10 +276,10 @@ The engines' clock gate stays open while they are cleared, so the clear always t
 The pass-through bus and the ring do not depend on the enable.
 
 The engines start at most 1 µs after the later of two events: the write frame's data byte
-at the slice that sets ``ENABLE``, and the end of a core reset while ``ENABLE`` is 1. In
+at the slice that sets ``ENABLE``, and the rise of ``rst_n`` while ``ENABLE`` is 1. In
 practice this takes about 60 ns. Which symbol is the first taken is free within that time,
 and every later valid symbol is taken. They stop at most 200 ns after the data byte of a
-frame that clears ``ENABLE``, or after the start of a ring reset. Both bounds, and the 200 ns
+frame that clears ``ENABLE``, or after the fall of ``ring_rst_n``. Both bounds, and the 200 ns
 bound on a new LLR scale, are measured at the ports: from the ring byte at ``ring_in_data`` to
 the first or last LLR at ``llr_data`` that shows the change, less the latency L.
 
@@ -368,16 +368,19 @@ one domain alone leaves the other running:
 
 - After a core reset the engines stay stopped until the core has pulled a fresh copy of the LLR
   scale from the ring, so the scale in use always equals the ring's register. A snapshot that
-  the core had not answered before its reset completes with the counts after the reset. One
-  that it had answered completes with that answer. A snapshot never mixes the two.
+  meets a core reset completes with the counts from before the reset if the ring has sampled
+  the core's acknowledge before the reset clears it, and otherwise with the counts after the
+  reset. None mixes the two.
 - After a ring reset the ring registers hold their reset values, so ``ENABLE`` is 0 and the
-  engines stop. The core pulls the reset scale. A snapshot in progress is abandoned and the
-  status reads idle.
-- A ring frame that was in progress when the ring reset started is lost. After the reset the
-  slice takes a byte as the head of a frame only once it has sampled ``ring_in_strobe`` low at
-  the second edge that samples ``ring_rst_n`` high or at a later edge, so the tail of a frame
-  is never taken for a new one. A frame whose head arrives at the first running edge, after an
-  idle strobe, is taken.
+  engines stop. The core has the reset scale before an ``ENABLE`` written after the reset can
+  take effect, so the engines then start with the reset scale and sign. A snapshot in progress
+  is abandoned and the status reads idle.
+- When a ring reset meets a frame, the bytes sampled at the first two edges that sample
+  ``ring_rst_n`` low are forwarded as usual. From the third, the rest of the frame is dropped,
+  and a write in it has no effect here. After the reset the slice takes a byte as the head of
+  a frame only once it has sampled ``ring_in_strobe`` low at the second edge that samples
+  ``ring_rst_n`` high or at a later edge, so the tail of a frame is never taken for a new one.
+  A frame whose head arrives at the first running edge, after an idle strobe, is taken.
 
 Both resets may be asserted together, in either order and with any overlap.
 
