@@ -196,7 +196,8 @@ Open, in `signoff/pending` on a `tool:` row, for both releases and the grade:
 
 - Mutants: 22 of 30 over all modules. The tool's proof stops at a CPU limit that `patience`
   does not raise, so seven output-equivalent survivors in the backward units, the warm-up
-  input and the α store stay in the count. Own unit tests stand in and fail on each of the
+  input and the α store stay in the count. Signoff 1.6d gives the same verdicts on all three
+  configurations (commit `7504c7e`). Own unit tests stand in and fail on each of the
   seven when it is applied by hand (`make units`, `make unit_mutants`): the backward unit test
   on 0, 22, 24 and 30, the engine test on 4 and 26, the forward test on 12. The eighth
   survivor, 7, needs 2^28 saturated LLRs and has no stand-in. The patched RTL of release 1.1
