@@ -260,7 +260,8 @@ threads, the machine otherwise idle, and in 19 min 42 s on `211ba24` beside an E
 run and the detailed route of closing sign-off 7. With the grade's flow beside the release's,
 it passed in 12 min 2 s on a clean checkout of `4728d46` (`THREADS=4 GRADE_THREADS=4`) beside
 the grade's detailed route, and in 13 min 37 s on `ceefa61` (code of `82d112a`) beside a
-sign-off run of the grade. `.ci/run` calls it.
+sign-off run of the grade, and in 9 min 56 s on `3719155` with the machine otherwise idle.
+`.ci/run` calls it.
 
 The 1 GHz grade builds in `build/grade_1g` on `GRADE_THREADS` threads (default 7, so that the
 grade and the release share the machine in `make signoff`). Its detailed route took 92 min and
